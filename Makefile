@@ -25,7 +25,12 @@ ENGINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(ENGINE_DONT_USE)'
 
+# The netlist is given one canonical form before the flow reads it: synthesis
+# names the buffers of joined nets in an order that changes from run to run
+# (flow/scripts/canonical_netlist.py).
 engine-synth:
+	$(ENGINE_FLOW) $(ENGINE_RESULTS)/1_2_yosys.v
+	$(PYTHON) flow/scripts/canonical_netlist.py $(ENGINE_RESULTS)/1_2_yosys.v
 	$(ENGINE_FLOW) synth
 	$(PYTHON) flow/scripts/vt_share.py $(ENGINE_RESULTS)/1_2_yosys.v
 	$(OPENROAD) -python -no_splash flow/scripts/engine_outline.py $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_WORK)/outline_check.mk
@@ -81,7 +86,8 @@ ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/jps_engine/eco
 .PHONY: engine-eco
 engine-eco: $(ENGINE_ECO_RESULTS)/6_final.gds
 
-$(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb flow/scripts/engine_eco.tcl constraints/jps_engine.sdc
+$(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb flow/scripts/engine_eco.tcl \
+  flow/scripts/route_drc_repair.tcl flow/scripts/route_drc_window.tcl constraints/jps_engine.sdc
 	mkdir -p $(ENGINE_ECO_RESULTS) $(ENGINE_WORK)/logs/asap7/jps_engine/eco $(ENGINE_WORK)/reports/asap7/jps_engine/eco
 	$(ENGINE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/engine_eco.tcl \
 	  ENGINE_ECO_SOURCE=$(ENGINE_RESULTS) RUN_LOG_NAME_STEM=6_eco

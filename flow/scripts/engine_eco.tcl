@@ -55,6 +55,11 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
 }
 detailed_route {*}$route_args
 
+# The router's checker over the whole block; nets that it marks are routed
+# again (route_drc_repair.tcl).
+source [file dirname [file normalize [info script]]]/route_drc_repair.tcl
+route_drc_repair 6_eco 3
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
