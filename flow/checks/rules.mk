@@ -131,13 +131,18 @@ flat-timing:
 	@$(PYTHON) flow/checks/flat_summary.py --dir $(FLAT_OUT) --corners $(FLAT_CORNERS) --modes $(FLAT_MODES) \
 	  --summary $(FLAT_OUT)/summary.txt
 
+# The engine's parasitics are read through a copy with its coupling
+# capacitances grounded on their own nets: read with -path, the timer drops the
+# engine's couplings on every net that leaves an engine
+# (flow/checks/spef_ground_coupling.py).
 $(FLAT_SESSIONS): flat-session-%:
 	@corner=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); \
 	  FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode FLAT_OUT=$(FLAT_OUT) FLAT_SDC=constraints/jps_cluster.sdc \
 	  FLAT_ENGINE_V=$(FLAT_ENGINE_V) FLAT_TOP_V=$(FLAT_TOP_V) FLAT_NO_SPEF=$(FLAT_NO_SPEF) \
 	  FLAT_PORT_REFERENCE_DIR=$(FLAT_PORT_REFERENCE_DIR) FLAT_ENGINE_TIMING_DIR=$(FLAT_ENGINE_TIMING_DIR) \
-	  FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF_DIR)/$$corner.spef FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/$$corner.spef \
-	  sta -no_splash -exit flow/checks/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1; \
+	  FLAT_ENGINE_SPEF=$(FLAT_OUT)/engine_$*.spef FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/$$corner.spef \
+	  sh -c '$(PYTHON) flow/checks/spef_ground_coupling.py $(FLAT_ENGINE_SPEF_DIR)/'$$corner'.spef $(FLAT_OUT)/engine_$*.spef && \
+	    sta -no_splash -exit flow/checks/flat_timing.tcl' > $(FLAT_OUT)/$*.log 2>&1; \
 	  echo "flat_timing: session $$corner $$mode exit $$?, log $(FLAT_OUT)/$*.log"; \
 	  grep -h '^flat_timing: FAIL' $(FLAT_OUT)/$*.log || true
 
