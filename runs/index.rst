@@ -52,4 +52,9 @@ run 8, top                9224144   sign-off (record)  +30.3   0.0    +5.6   0  
 run 8, flat               9224144   flat timing        +27.5   0.0    +4.6   n/a       n/a    n/a               r14_budgets_and_trunk.rst
 run 8, top --record       9224144   sign-off (PASS)    +30.3   0.0    +5.6   0         0      222.5 x 445.0 um  r14_budgets_and_trunk.rst
 run 8, top --release      f0e9e69   sign-off (PASS)    +30.3   0.0    +5.6   0         0      222.5 x 445.0 um  r14_budgets_and_trunk.rst
+run 9, engine             6f6be4c   sign-off (route)   +8.4    0.0    +5.3   0         1      105.4 x 101.5 um  r15_clean_run_9.rst
+run 9, top                6f6be4c   sign-off (record)  +88.4   0.0    +4.5   0         0      222.5 x 445.0 um  r15_clean_run_9.rst
+run 9, flat               6f6be4c   flat timing        +85.6   0.0    -1.7   n/a       n/a    n/a               r15_clean_run_9.rst
+run 9, flat again         10fa215   flat timing        +85.6   0.0    +4.5   n/a       n/a    n/a               r15_clean_run_9.rst
+run 8, flat again         10fa215   flat timing        +27.5   0.0    +4.6   n/a       n/a    n/a               r15_clean_run_9.rst
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================

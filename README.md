@@ -14,44 +14,48 @@ byte-wide register ring on its own clock gives status and error bits.
 The design is signed off on the layouts of run 8 (commit 9224144, record
 runs/r14_budgets_and_trunk.rst) at both levels, with every project script
 passing, and `signoff run --release` passes on both levels (Release 1.0).
+No `make signoff` from an empty build folder has yet given SIGNOFF PASS on
+both levels in one run.
 
-Run 8 was `make signoff` in the clone of run 7 after pulling 9224144 (the
-top's second ECO round), so it is not a run from an empty build folder: the
-engine's steps found their outputs up to date (its sign-off ran again), the
-rewritten engine views made the top's flow start again from its floorplan, and
-everything after that was built anew. Run 7, the clean-checkout run of
-7944c44, built both levels from an empty folder and differs from run 8 only in
-the top's second ECO round. Run 8's step verdicts:
+Run 9, the clean-checkout `make signoff` of 6f6be4c (record
+runs/r15_clean_run_9.rst, about 4 h 10 min), did not give run 8's layouts
+again, and failed:
 
 ```
-01 engine-final PASS                  09 scan-shift-cluster PASS, 1506 s
-02 check-utilization PASS             12 check-clock-skew PASS
-02 engine-views PASS                  12 check-ir-sum PASS
-02 scan-shift-engine PASS             12 flat-timing PASS, 809 s
-02 signoff-jps_engine PASS, 596 s     13 check-exceptions PASS
-05 cluster-final PASS, 6952 s         16 reset-xcheck-netlist PASS, 300 s
-07 check-channels PASS                17 barrier-trip PASS, 1652 s
-07 check-vt-share PASS                07 signoff-jps_cluster FAIL (record only)
-08 check-bus-plan PASS                07 signoff-jps_cluster_saturate PASS (only bench,gatesim)
+02 signoff-jps_engine FAIL   routing: one M3 corner spacing (net3553 / u_update.u_normal.c0_e2[13])
+07 signoff-jps_cluster FAIL  levels (the engine's run), record (setup +88.4 ps against +30.3 recorded)
+12 flat-timing FAIL          hold -1.7 ps at SS, engine 0 res_out_data[174] into the west merge station
 ```
 
-The engine signs off (`SIGNOFF PASS jps_engine: 28 passed`). The top passed
-28 checks and failed only `record`: the clock trunk's non-default rule brings
-the engines' clock about 29 ps earlier, and the top's setup moved from +59.6
-to +30.3 ps, more than the 25 ps that the record allows. The figures were
-recorded again from the same layout (`signoff run signoff/jps_cluster.toml
---record`, which gave `SIGNOFF PASS jps_cluster: 28 passed`), and runs/signoff.csv holds them. A `make signoff`
-with that record has not been run end to end; its inputs differ from run 8's
-only in runs/signoff.csv and signoff/pending.
+Every other step passed (engine setup +8.4 ps, hold +5.3 ps; top hold
++4.5 ps; scan 36 of 36 and 4 of 4; reset; barrier 4 cycles; skew, IR sum,
+SLVT, channels, bus plan, exceptions). Causes and fixes:
 
-`lock` is not applicable in a clone outside the working folder;
-`signoff lock` in the working copy gave `LOCK PASS`.
+- Synthesis gave the engine's 2,092 joined-net buffers their names in a
+  different order in each run, so every build was a different layout.
+  `make engine-synth` now writes the netlist in one canonical form
+  (5f9e9c1); the netlists of runs 7, 8, 9 and a fourth synthesis all become
+  one file.
+- The engine ECO's router reported no violation where its own checker, run
+  over the finished block, marks one. The ECO now checks the whole engine
+  and routes the marked nets again, or stops (5f9e9c1).
+- Flat timing dropped the engine's coupling capacitances on every net that
+  leaves an engine (3.78 fF read of 12.29 fF on that net). It now reads the
+  engine's parasitics with couplings grounded on their own nets (10fa215);
+  on run 9's layouts flat timing then passes, and the top's run on the views
+  and flat timing agree within 1.6 ps at that endpoint (+12.4 and +14.0 ps).
+- The top's `record` fails whenever the engine changes; with the engine now
+  repeatable, the figures are to be recorded from the first run built with
+  5f9e9c1.
+
+A scratch build of the engine alone from 5f9e9c1 is described in the record.
+The fixes have not yet run together end to end.
 
 ## Release 1.0
 
 **Release 1.0** is marked on the layouts and figures of the `make signoff`
 of commit 9224144 (run 8), with runs/signoff.csv recorded from them (f0e9e69)
-and `signoff/pending` empty. `signoff run --release` on both levels:
+and `signoff/pending` then empty. `signoff run --release` on both levels:
 
 ```
 SIGNOFF PASS jps_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
@@ -63,9 +67,10 @@ out-of-memory killer stopped its openroad (6.8 GB) while both release runs
 and the barrier simulation shared the machine; run again alone, it passed.
 `lock` is not applicable in the clone; `signoff lock` in the working copy
 gave `LOCK PASS`. The release's figures are those of the table below. The
-release rests on run 8, which reused the engine's build of run 7 (see
-Status); a `make signoff` of the release commit from an empty build folder
-has not been run.
+release rests on run 8, which reused the engine's build of run 7. A `make
+signoff` of the release commit from an empty build folder (run 9) gave
+another engine and failed (see Status); the release's layouts are those of
+run 8.
 
 ## Targets and measured results
 
@@ -95,7 +100,7 @@ unless a row says otherwise.
 | Bus plan against the layout | as planned | pass: 2,556 jumpers on M5 alone, 2 broadcast heads (`check-bus-plan`) |
 | Timing exceptions | each with a reason, no same-clock path | 80 excepted endpoints, none same-clock (`check-exceptions`) |
 | Engine clock pins | within 10 ps | 7.9 ps at SS, 7.6 ps at TT, 7.4 ps at FF, late arrivals (`check-clock-skew`; 10.9 ps at SS in run 5, before the trunk rule) |
-| Flat timing across both levels | no negative slack, budgets held | every path met: setup +27.5 ps at SS, hold +4.6 ps at FF, jumpers hold +49.9 ps or more, 259,952 nets with parasitics and none without; every partition budget point held at every placement (tightest `res_out` at FF, 3.4 ps over its 40 ps point) |
+| Flat timing across both levels | no negative slack, budgets held | every path met: setup +27.5 ps at SS, hold +4.6 ps at FF, jumpers hold +49.9 ps or more, 259,952 nets with parasitics and none without; every partition budget point held at every placement (tightest `res_out` at FF, 3.4 ps over its 40 ps point); read again with the engine's couplings on boundary nets (10fa215, run 8's layouts): the same worst setup and hold, `flat_timing: PASS` |
 | Scan shift through every chain | all chains | engine 4 of 4; cluster 36 of 36 (`scan-shift-cluster`) |
 | Four-state reset simulation | no unknown control output | pass on the top's final netlist (`reset-xcheck-netlist`) |
 | Barrier round trip, netlist simulation | at most 7 cycles | 4 cycles at every engine (`barrier-trip`) |
@@ -106,31 +111,43 @@ paths and power through them are estimates, as are the power figures, which use
 
 ## Open items
 
-`signoff/pending` holds no row. The items below are not misses of any check,
-but weaknesses and deviations that are written down:
+`signoff/pending` holds one row of the project's own (`clean_checkout`): the
+clean-checkout run that has not yet passed. Weaknesses and deviations that
+are written down:
 
 - No single `make signoff` from an empty build folder has yet given SIGNOFF
-  PASS on both levels: run 7 (clean checkout of 7944c44) failed the top's
-  slew and record, and run 8, which passed every step but the top's record,
-  reused run 7's build folder. The release commit's inputs differ from run
-  8's only in runs/signoff.csv and signoff/pending.
+  PASS on both levels: run 7 (7944c44) failed the top's slew and record;
+  run 8 passed every step but the top's record and reused run 7's build
+  folder; run 9 (6f6be4c) built another engine, which failed `routing`, and
+  from it the top's `levels` and `record` and flat timing (see Status).
+- Flat timing before 10fa215 (runs 5 to 9) read the nets that leave an
+  engine without the engine's coupling capacitances; its figures on those
+  nets were optimistic for setup and pessimistic for hold. The flat script
+  does not yet compare each such net's capacitance with the two files, so a
+  loss of this kind would again pass unseen.
 - Not judged by any check (found by probes): the broadcast inputs of row 0
   reach the engines with 100 to 211 ps edges (trial v7, SS), while the engine
   views' setup and hold checks are scalars taken with a sharp edge; flat
-  timing sees those paths and meets them. The same nets lie close to the
+  timing sees those paths and meets them (those edges were measured without
+  the engine's couplings on the nets, so they are low). The same nets lie close to the
   slew limit, which the top's second ECO round now holds.
 - The design document planned the spine runs on M5 and M7 and the strip's
   result runs on M4 and M6; the flow sets no layers for them, and the spine
   runs 90% on M3. The bus plan check holds the top's range only.
 - The engine views' one clock-to-output arc is the late one; the top's
   constraints give the engine views an early derate of 0.89 to match flat
-  timing (runs/r11_constraints_and_checks.rst).
-- The engine's setup margin is thin (+5.9 ps at SS in run 8, +1.7 ps in
-  run 5).
+  timing (runs/r11_constraints_and_checks.rst). That derate was measured
+  against flat timing that lacked the boundary couplings, and has not been
+  measured again.
+- The engine's setup margin is thin (+5.9 ps at SS in run 8, +8.4 ps in
+  run 9, +1.7 ps in run 5).
 - The flow's makefiles are driven by file dates: rerunning `make signoff` in a
   build folder rewrites the engine views, and their new dates make the top's
   flow start again from its floorplan (seen in run 8). A clean checkout is
   not affected.
+- The engine ECO's routing check reroutes the whole engine each time it
+  finds a marker (the router in this version routes every net again when
+  called a second time in a session), about 24 minutes a round.
 - Known test weaknesses: a core reset that might act twice on a ring write is
   not observable at the ports, so the resets run checks only that the write
   takes effect once or not at all as seen through the registers. A mutant that
