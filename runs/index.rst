@@ -57,4 +57,5 @@ run 9, top                6f6be4c   sign-off (record)  +88.4   0.0    +4.5   0  
 run 9, flat               6f6be4c   flat timing        +85.6   0.0    -1.7   n/a       n/a    n/a               r15_clean_run_9.rst
 run 9, flat again         10fa215   flat timing        +85.6   0.0    +4.5   n/a       n/a    n/a               r15_clean_run_9.rst
 run 8, flat again         10fa215   flat timing        +27.5   0.0    +4.6   n/a       n/a    n/a               r15_clean_run_9.rst
+engine of 5f9e9c1         5f9e9c1   sign-off (PASS)    +10.2   0.0    +3.5   0         0      105.4 x 101.5 um  r15_clean_run_9.rst
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================

@@ -177,4 +177,21 @@ point). The missing couplings had not hidden a miss on the released layouts.
 Scratch engine build of 5f9e9c1
 -------------------------------
 
-To be filled from the run below.
+The engine alone was built from a fresh clone of 5f9e9c1 with an empty build
+folder (``make engine-final``, then ``signoff run signoff/jps_engine.toml``),
+from 22:13 UTC, beside the end of run 9:
+
+.. code-block:: text
+
+   engine-final exit 0, 4387 s
+   canonical_netlist: 29106 instances, 24974 named by synthesis in 125 groups, 24645 given other connections
+   route_drc_repair 6_eco round 1: 61 and 52 markers in 9 and 13 um windows, 0 in both, 0 nets
+   engine_eco after: worst slack max 3.2, min 5.8 (the flow's own analysis)
+   SIGNOFF PASS jps_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   figures: setup_slack_ns=0.010151 hold_slack_ns=0.003476 cell_area_um2=4205.9 power_mw=42.587
+
+Its netlist has the canonical checksum (907a6eb8...), and so has the netlist
+of the CI run of 103400c in another clone; the engines' global placements of
+the two builds are the same file (md5 9e5f01e5...). The engine's ``record``
+passed (setup +10.2 ps, hold +3.5 ps against the recorded +5.9 and +4.5 ps).
+The top has not been built on this engine in this record.

@@ -48,8 +48,11 @@ SLVT, channels, bus plan, exceptions). Causes and fixes:
   repeatable, the figures are to be recorded from the first run built with
   5f9e9c1.
 
-A scratch build of the engine alone from 5f9e9c1 is described in the record.
-The fixes have not yet run together end to end.
+A scratch build of the engine alone from a fresh clone of 5f9e9c1 gave
+`SIGNOFF PASS jps_engine: 28 passed` (setup +10.2 ps, hold +3.5 ps), with the
+canonical netlist, no routing marker after its ECO, and the same netlist and
+global placement as the CI run of 103400c in another clone. The fixes have not
+yet run together end to end.
 
 ## Release 1.0
 
