@@ -174,6 +174,23 @@ hold +4.6 ps at FF, engine_to_top hold +9.2 ps at SS and +10.1 ps at FF,
 259,952 nets read, every budget point held (``res_out`` at FF 3.4 ps over its
 point). The missing couplings had not hidden a miss on the released layouts.
 
+Check added (the commit after 8931758): each flat session now compares the
+wire capacitance of every net that reaches an engine pin with the top's
+``*D_NET`` total plus the engine's total for each engine port on it
+(flow/checks/boundary_caps.py writes the sums; flat_timing.tcl compares them
+within 0.01 fF + 0.5% and fails otherwise). On run 9's layouts at SS func:
+
+.. code-block:: text
+
+   flat_timing: 4317 boundary nets compared with the two files, 0 differ
+   (the engine's file read as before, without the grounded copy:)
+   flat_timing: 4317 boundary nets compared with the two files, 1426 differ
+   flat_timing: FAIL, boundary nets whose wire capacitance differs from the files, first:
+     g_engine[7].u_engine/bc_in_data[123] 4.640 fF read, 5.800 fF in the files; ...
+
+One engine port, ``test_mode``, has no net in the engine's file (nothing
+inside reads it under the flow's constraints), and adds nothing to its sum.
+
 Scratch engine build of 5f9e9c1
 -------------------------------
 

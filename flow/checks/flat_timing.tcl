@@ -170,6 +170,43 @@ if {$parasitics eq "spef"} {
     exit 1
   }
   set spef_nets [expr {[spef_net_count $top_spef] + [llength $engine_names] * [spef_net_count $engine_spef]}]
+
+  # Every net that reaches an engine pin carries the top's part and the
+  # engine's part of its wire capacitance (flow/checks/boundary_caps.py gives
+  # the sum from the two files); a part lost while reading fails here.
+  set caps_path [input_file [setting FLAT_BOUNDARY_CAPS]]
+  set scene [sta::cmd_scene]
+  set compared 0
+  set mismatched {}
+  set caps_file [open $caps_path]
+  while {[gets $caps_file line] >= 0} {
+    if {[llength $line] != 3} {
+      puts "flat_timing: FAIL, unread line in $caps_path: $line"
+      exit 1
+    }
+    lassign $line name expected top_net
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      puts "flat_timing: FAIL, boundary net $name (top net $top_net) is not in the linked design"
+      exit 1
+    }
+    set wire [expr {[$net wire_capacitance $scene max] * 1e15}]
+    if {abs($wire - $expected) > 0.01 + 0.005 * $expected} {
+      lappend mismatched [format "%s %.3f fF read, %.3f fF in the files" $name $wire $expected]
+    }
+    incr compared
+  }
+  close $caps_file
+  if {$compared == 0} {
+    puts "flat_timing: FAIL, no boundary net in $caps_path"
+    exit 1
+  }
+  puts "flat_timing: $compared boundary nets compared with the two files, [llength $mismatched] differ"
+  if {[llength $mismatched]} {
+    puts "flat_timing: FAIL, boundary nets whose wire capacitance differs from the files, first:\
+      [join [lrange $mismatched 0 4] {; }]"
+    exit 1
+  }
 }
 
 # Reference pins, checked before the constraints use them

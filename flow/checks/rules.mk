@@ -134,14 +134,19 @@ flat-timing:
 # The engine's parasitics are read through a copy with its coupling
 # capacitances grounded on their own nets: read with -path, the timer drops the
 # engine's couplings on every net that leaves an engine
-# (flow/checks/spef_ground_coupling.py).
+# (flow/checks/spef_ground_coupling.py). Each net that reaches an engine is
+# then compared with the sum of its parts in the two files
+# (flow/checks/boundary_caps.py).
 $(FLAT_SESSIONS): flat-session-%:
 	@corner=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); \
 	  FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode FLAT_OUT=$(FLAT_OUT) FLAT_SDC=constraints/jps_cluster.sdc \
 	  FLAT_ENGINE_V=$(FLAT_ENGINE_V) FLAT_TOP_V=$(FLAT_TOP_V) FLAT_NO_SPEF=$(FLAT_NO_SPEF) \
 	  FLAT_PORT_REFERENCE_DIR=$(FLAT_PORT_REFERENCE_DIR) FLAT_ENGINE_TIMING_DIR=$(FLAT_ENGINE_TIMING_DIR) \
 	  FLAT_ENGINE_SPEF=$(FLAT_OUT)/engine_$*.spef FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/$$corner.spef \
+	  FLAT_BOUNDARY_CAPS=$(FLAT_OUT)/boundary_caps_$*.txt \
 	  sh -c '$(PYTHON) flow/checks/spef_ground_coupling.py $(FLAT_ENGINE_SPEF_DIR)/'$$corner'.spef $(FLAT_OUT)/engine_$*.spef && \
+	    $(PYTHON) flow/checks/boundary_caps.py $(FLAT_TOP_SPEF_DIR)/'$$corner'.spef $(FLAT_ENGINE_SPEF_DIR)/'$$corner'.spef \
+	      jps_engine $(FLAT_OUT)/boundary_caps_$*.txt && \
 	    sta -no_splash -exit flow/checks/flat_timing.tcl' > $(FLAT_OUT)/$*.log 2>&1; \
 	  echo "flat_timing: session $$corner $$mode exit $$?, log $(FLAT_OUT)/$*.log"; \
 	  grep -h '^flat_timing: FAIL' $(FLAT_OUT)/$*.log || true

@@ -125,9 +125,10 @@ are written down:
   from it the top's `levels` and `record` and flat timing (see Status).
 - Flat timing before 10fa215 (runs 5 to 9) read the nets that leave an
   engine without the engine's coupling capacitances; its figures on those
-  nets were optimistic for setup and pessimistic for hold. The flat script
-  does not yet compare each such net's capacitance with the two files, so a
-  loss of this kind would again pass unseen.
+  nets were optimistic for setup and pessimistic for hold. Flat timing now
+  also compares each such net's wire capacitance with the sum of its parts in
+  the two files and fails on a difference (on run 9's layouts at SS: 4,317
+  nets, none differ; with the engine's file read as before, 1,426 differ).
 - Not judged by any check (found by probes): the broadcast inputs of row 0
   reach the engines with 100 to 211 ps edges (trial v7, SS), while the engine
   views' setup and hold checks are scalars taken with a sharp edge; flat
