@@ -174,7 +174,7 @@ hold +4.6 ps at FF, engine_to_top hold +9.2 ps at SS and +10.1 ps at FF,
 259,952 nets read, every budget point held (``res_out`` at FF 3.4 ps over its
 point). The missing couplings had not hidden a miss on the released layouts.
 
-Check added (the commit after 8931758): each flat session now compares the
+Check added (58f95c3): each flat session now compares the
 wire capacitance of every net that reaches an engine pin with the top's
 ``*D_NET`` total plus the engine's total for each engine port on it
 (flow/checks/boundary_caps.py writes the sums; flat_timing.tcl compares them
@@ -212,3 +212,11 @@ of the CI run of 103400c in another clone; the engines' global placements of
 the two builds are the same file (md5 9e5f01e5...). The engine's ``record``
 passed (setup +10.2 ps, hold +3.5 ps against the recorded +5.9 and +4.5 ps).
 The top has not been built on this engine in this record.
+
+CI
+--
+
+``.ci/run`` with an empty HOME in fresh clones passed on 103400c and on
+58f95c3 (exit 0). Both synthesized the engine to the canonical netlist, and
+the second's global placement of the engine is again the file of md5
+9e5f01e5... .
