@@ -213,6 +213,12 @@ the two builds are the same file (md5 9e5f01e5...). The engine's ``record``
 passed (setup +10.2 ps, hold +3.5 ps against the recorded +5.9 and +4.5 ps).
 The top has not been built on this engine in this record.
 
+Pictures (``flow/pictures/gds_image.py``, the generator of ``make pictures``,
+run on each final GDS): jps_cluster_route_run9.png is run 9's routed top
+(engines merged), jps_engine_route_5f9e9c1.png the routed engine of the
+scratch build of 5f9e9c1. The release's pictures, jps_engine_route.png and
+jps_cluster_route.png, stay those of run 8.
+
 CI
 --
 

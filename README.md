@@ -80,7 +80,10 @@ run 8.
 Figures are from the `make signoff` of 9224144 (run 8, record
 runs/r14_budgets_and_trunk.rst; the run folders `build/signoff/jps_engine`,
 `jps_cluster`, `jps_cluster_release` and `build/checks` of that clone)
-unless a row says otherwise.
+unless a row says otherwise. They are the released layouts' figures. Open:
+no clean-checkout `make signoff` has reproduced them; run 9 (clean checkout
+of 6f6be4c) failed engine `routing`, the top's `levels` and `record`, and
+flat timing (see Status, and the `clean_checkout` row of `signoff/pending`).
 
 | Target | Limit | Measured |
 |---|---|---|
