@@ -142,10 +142,17 @@ are written down:
   result runs on M4 and M6; the flow sets no layers for them, and the spine
   runs 90% on M3. The bus plan check holds the top's range only.
 - The engine views' one clock-to-output arc is the late one; the top's
-  constraints give the engine views an early derate of 0.89 to match flat
-  timing (runs/r11_constraints_and_checks.rst). That derate was measured
-  against flat timing that lacked the boundary couplings, and has not been
-  measured again.
+  constraints give the engine views an early derate of 0.89 so that the top
+  reads no engine output earlier than flat timing would
+  (runs/r11_constraints_and_checks.rst). `make check-view-derate`
+  (flow/views/early_ratio.tcl) measures the engine's own early and late
+  arrivals at every output without derates, one corner a session, and fails
+  when the views' derate exceeds what the smallest ratio allows. On the
+  engine of 5f9e9c1 (scratch build, runs/r16_clean_run_10.rst) the
+  smallest early/late ratio is 0.9450 at SS, 0.9470 at TT and 0.9527 at FF
+  (all at `res_out_data[192]` rising), so the derate may be at most 0.8978,
+  0.8996 and 0.9050: 0.89 holds with under 1% to spare at SS. It is not part
+  of `make signoff` yet, and the engine ECO does not look at it.
 - The engine's setup margin is thin (+5.9 ps at SS in run 8, +8.4 ps in
   run 9, +1.7 ps in run 5).
 - The flow's makefiles are driven by file dates: rerunning `make signoff` in a
