@@ -35,8 +35,11 @@ The 10 output edges without a timed path are ``res_out_data[95:91]``, held at
 top's constraints the script failed at SS (exit 1); with the line removed it
 failed on reading the constraints.
 
-What this does not cover: the SRAM cells get an early derate of 0.90 in flat
-timing and 1.0 here (no engine output is driven from an SRAM through
-combinational logic alone, but the script does not check that); the margin
+The script also lists outputs whose worst path an SRAM launches, since the
+SRAMs take an early derate of 0.90 in flat timing: none at any corner (with
+the match widened to every cell name holding an F, it listed all 2,092
+arrivals, so the test reads the launching cells).
+
+What this does not cover: the margin
 at SS is under 1% (0.8978 against 0.89, about 3 ps on 363 ps); the check is
 not a step of ``make signoff`` and the engine ECO does not look at it.

@@ -87,12 +87,23 @@ foreach sram {fakeregfile_128x64 fakeram7_128x64} {
 
 # Arrival at an output by the worst path of one edge: for a fixed output
 # delay the latest arrival sets the setup slack and the earliest the hold slack
+# The launching cell of each path is kept: the SRAMs take another derate in
+# flat timing, so a path launched by one is reported.
+set ::sram_launched {}
 proc port_arrival {port edge side} {
   set ends [find_timing_paths -path_delay $side -${edge}_to $port -group_path_count 1]
   if {![llength $ends]} {
     return ""
   }
-  return [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+  set end [lindex $ends 0]
+  set start [get_property $end startpoint]
+  if {[get_property $start is_port] == 0} {
+    set master [get_property [get_cells -of_objects $start] ref_name]
+    if {[string match fake* $master]} {
+      lappend ::sram_launched "[get_full_name $port] ($side $edge)"
+    }
+  }
+  return [get_property [lindex [get_property $end points] end] arrival]
 }
 
 set worst_ratio 2.0
@@ -126,6 +137,7 @@ foreach port [get_ports -quiet * -filter "direction == output"] {
   }
 }
 puts "early_ratio: $corner: [llength $unclocked] output edges without a timed path: [join $unclocked {, }]"
+puts "early_ratio: $corner: [llength $::sram_launched] output arrivals launched by an SRAM: [join $::sram_launched {, }]"
 if {$counted == 0} {
   puts "early_ratio: FAIL, $corner: no output with an arrival"
   exit 1
