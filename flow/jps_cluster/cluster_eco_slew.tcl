@@ -9,6 +9,7 @@
 # again only the nets of cells that the repair added, resized or moved, so
 # that no other long net moves.
 
+set ::eco_slew_script [file normalize [info script]]
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -105,6 +106,30 @@ dict for {name list} $pins_after {
     dict set touched $name [$block findNet $name]
   }
 }
+# Pins that the router found without an access point in an earlier attempt
+# of this round (DRT-1231, on nets the round had not touched): their nets lose
+# their wires as well (make rule of the top's ECO).
+if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
+  set pins_in [open $::env(ECO_ACCESS_PINS)]
+  foreach pin_name [split [read $pins_in] "\n"] {
+    set pin_name [string trim $pin_name]
+    if {$pin_name eq ""} {
+      continue
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 976 "cluster_eco_slew: no pin $pin_name in the database"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      utl::error FLW 977 "cluster_eco_slew: pin $pin_name has no signal net"
+    }
+    utl::info FLW 978 "cluster_eco_slew: net [$net getName] of $pin_name, which had no access point, is routed again"
+    dict set touched [$net getName] $net
+  }
+  close $pins_in
+}
+
 set rerouted 0
 dict for {name net} $touched {
   if {[$net getWireType] eq "FIXED"} {
@@ -118,12 +143,49 @@ dict for {name net} $touched {
 utl::info FLW 975 "cluster_eco_slew: [llength $changed_cells] cells added, resized or moved; $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_slew_congestion.rpt
 
+# The router can stop this round with DRT-1231, a pin without an access
+# point, on a net that the round did not touch (seen in the clean-checkout
+# run of 7674f46: the SE pin of a merge-station flop 30 um from every changed
+# cell). The round then runs again in a new session of this script, from
+# round one's database, with those pins' nets routed again as well; at most
+# three attempts, and any other router error stops the round.
 if {$rerouted} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_slew_route_drc.rpt -verbose 1]
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend route_args -or_seed $::env(OR_SEED)
   }
-  detailed_route {*}$route_args
+  set attempt 1
+  if {[info exists ::env(ECO_SLEW_ATTEMPT)]} {
+    set attempt $::env(ECO_SLEW_ATTEMPT)
+  }
+  utl::teeStringBegin
+  set route_failed [catch {detailed_route {*}$route_args} route_error]
+  set route_log [utl::teeStringEnd]
+  if {$route_failed} {
+    set no_access {}
+    foreach {line pin_name} [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (.*) does not have access point$} $route_log] {
+      lappend no_access $pin_name
+    }
+    if {![llength $no_access]} {
+      utl::error FLW 979 "cluster_eco_slew: detailed_route failed in attempt $attempt: $route_error"
+    }
+    if {$attempt >= 3} {
+      utl::error FLW 980 "cluster_eco_slew: attempt $attempt stopped on DRT-1231 at [join $no_access {, }]; no attempt left"
+    }
+    set pins_file $::env(RESULTS_DIR)/6_eco_slew_access_pins.txt
+    set pins_out [open $pins_file [expr {$attempt == 1 ? "w" : "a"}]]
+    puts $pins_out [join $no_access "\n"]
+    close $pins_out
+    utl::info FLW 981 "cluster_eco_slew: attempt $attempt stopped on DRT-1231 at [join $no_access {, }]; attempt [expr {$attempt + 1}] starts"
+    set ::env(ECO_ACCESS_PINS) $pins_file
+    set ::env(ECO_SLEW_ATTEMPT) [expr {$attempt + 1}]
+    # The flow's own command line (OPENROAD_CMD) and this script
+    if {[catch {exec $::env(OPENROAD_EXE) -exit {*}$::env(OPENROAD_ARGS) -no_splash $::eco_slew_script >@ stdout 2>@ stderr} child_error]} {
+      utl::error FLW 982 "cluster_eco_slew: attempt [expr {$attempt + 1}] failed: $child_error"
+    }
+    utl::info FLW 983 "cluster_eco_slew: attempt [expr {$attempt + 1}] finished the round"
+    exit 0
+  }
 }
 
 filler_placement $::env(FILL_CELLS)
