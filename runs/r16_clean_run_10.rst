@@ -1,6 +1,60 @@
 Run 10: the clean-checkout run with a repeatable engine, and the views' early derate
 ==================================================================================
 
+Run 10 is ``make signoff`` in a fresh clone of 7674f46, with ``build/`` a
+link to an empty folder under /var/cache (/var/cache/umuarama-jps/cleanD),
+started at 00:23 UTC on 2026-12-25. A scratch clone (engD, an engine build of
+5f9e9c1 whose top had been stopped by the previous session's end) ran beside
+it and reached each top stage about 40 minutes earlier.
+
+The engine repeats
+------------------
+
+Run 10's engine equals the scratch engine file for file: canonical netlist
+md5 907a6eb8..., final netlist 6_final.v d36cf6ef..., final DEF fd3fbf02...,
+SS view 62be9ce8.... ``signoff run signoff/jps_engine.toml`` passed in both
+(steps ``02 signoff-jps_engine PASS``). The top's round-one ECO database
+6_1_eco1.odb was also the same in both (md5 983957fa...).
+
+The top's second ECO round stopped on DRT-1231
+----------------------------------------------
+
+In the scratch clone the top's second ECO round (slew and capacitance,
+flow/jps_cluster/cluster_eco_slew.tcl) inserted two buffers and resized one
+inverter, routed six nets again, and the router stopped in its second
+iteration:
+
+.. code-block:: text
+
+   [INFO FLW-0975] cluster_eco_slew: 3 cells added, resized or moved; 5 nets routed again
+   [ERROR DRT-1231] Pin u_west_merge.g_station\[1\].u_station.out_data\[65\]$_DFF_P_/SE does not have access point
+   Error: cluster_eco_slew.tcl, 127 DRT-1231
+
+Pin access had found an access point for every pin at the start of that
+route (``#stdCellPinNoAp = 0``). The flop stands at (36.8, 25.7) um; the
+changed cells at (66.5, 24.0), (79.8, 27.0) and (102.2, 22.7) um, so the
+round had touched neither the flop nor its nets. The tool's notes for this
+kit describe the same error on untouched nets after an ECO, cured by routing
+those nets again.
+
+Fix (42e9703): round two catches the router's error, and on DRT-1231 alone
+writes the pins to 6_eco_slew_access_pins.txt and runs the round again in a
+new session of the same script (the flow's own command line), from round
+one's database, with those pins' nets' wires destroyed as well; at most three
+attempts, and any other router error stops it. The mechanism was run with a
+stub router: passing at attempt 2, failing at attempt 3 (exit 1), and
+stopping at once on another error. In the scratch clone, attempt 2 from round
+one's database (net1666 routed again as well) routed with 0 violations
+(160, 109, 107, then 0 by iteration), worst slack +58.2 ps setup and +7.9 ps
+hold in the flow's timing, 0 slew and capacitance violations.
+
+Run 10's clone was fast-forwarded from 7674f46 to 42e9703 at 02:39 UTC, while
+its top was in ECO round one and before round two read its script; the
+commits in between change the top's round-two script, a probe script that
+``make signoff`` does not run (``check-view-derate``), README and runs/. Run
+10's round two then stopped on the same pin, as the scratch clone had, and
+its attempt 2 started by itself.
+
 Views' early derate against the engine's own arrivals
 -----------------------------------------------------
 

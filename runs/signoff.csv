@@ -1,28 +1,28 @@
 name,figure,value
 jps_cluster,bench_retire_pct,97.3
-jps_cluster,cell_area_um2,1321.12
+jps_cluster,cell_area_um2,1312.07
 jps_cluster,core_area_um2,98898.6
 jps_cluster,die_area_um2,99018.7
 jps_cluster,excepted_endpoints,80
 jps_cluster,exceptions,11
-jps_cluster,hold_slack_ns,0.005637
+jps_cluster,hold_slack_ns,0.004672
 jps_cluster,max_delays_ns,16.25
 jps_cluster,period_ns,1.25
-jps_cluster,power_mw,341.799
-jps_cluster,setup_slack_ns,0.03033
+jps_cluster,power_mw,341.706
+jps_cluster,setup_slack_ns,0.066168
 jps_cluster,synth_cells,4385
 jps_cluster,timed_endpoints,15306
-jps_cluster,wire_length_um,91212.2
+jps_cluster,wire_length_um,93242.4
 jps_engine,bench_retire_pct,97.3
-jps_engine,cell_area_um2,4214.31
+jps_engine,cell_area_um2,4205.91
 jps_engine,core_area_um2,10035.7
 jps_engine,die_area_um2,10701
 jps_engine,excepted_endpoints,0
 jps_engine,exceptions,1
-jps_engine,hold_slack_ns,-0.004951
+jps_engine,hold_slack_ns,0.003476
 jps_engine,period_ns,1.25
-jps_engine,power_mw,42.498
-jps_engine,setup_slack_ns,0.007717
-jps_engine,synth_cells,29136
+jps_engine,power_mw,42.5868
+jps_engine,setup_slack_ns,0.010151
+jps_engine,synth_cells,29101
 jps_engine,timed_endpoints,22059
-jps_engine,wire_length_um,171083
+jps_engine,wire_length_um,171200
