@@ -7,7 +7,7 @@ Placement figures have ideal clocks and estimated parasitics. The record of
 each run is the file named in the last column. The layout pictures of the
 placed levels are jps_engine_place.png (run R02) and jps_cluster_place.png
 (run R03), of the routed levels jps_engine_route.png and jps_cluster_route.png
-(written by ``make pictures`` from the final GDS of run 8, record R14). Routed figures are sign-off's, with
+(written by ``make pictures`` from the final GDS of run 10, record R16). Routed figures are sign-off's, with
 extracted parasitics.
 
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================
@@ -58,4 +58,11 @@ run 9, flat               6f6be4c   flat timing        +85.6   0.0    -1.7   n/a
 run 9, flat again         10fa215   flat timing        +85.6   0.0    +4.5   n/a       n/a    n/a               r15_clean_run_9.rst
 run 8, flat again         10fa215   flat timing        +27.5   0.0    +4.6   n/a       n/a    n/a               r15_clean_run_9.rst
 engine of 5f9e9c1         5f9e9c1   sign-off (PASS)    +10.2   0.0    +3.5   0         0      105.4 x 101.5 um  r15_clean_run_9.rst
+scratch top, ECO round 2  7674f46   ECO (DRT-1231)     n/a     n/a    n/a    n/a       n/a    222.5 x 445.0 um  r16_clean_run_10.rst
+scratch top, attempt 2    42e9703   sign-off (PASS)    +66.2   0.0    +4.7   0         0      222.5 x 445.0 um  r16_clean_run_10.rst
+scratch engine --record   42e9703   sign-off (PASS)    +10.2   0.0    +3.5   0         0      105.4 x 101.5 um  r16_clean_run_10.rst
+scratch flat              2ca2f7d   flat timing        +62.1   0.0    +2.6   n/a       n/a    n/a               r16_clean_run_10.rst
+run 10, engine            7674f46   sign-off (PASS)    +10.2   0.0    +3.5   0         0      105.4 x 101.5 um  r16_clean_run_10.rst
+run 10, top               2ca2f7d   sign-off (PASS)    +66.2   0.0    +4.7   0         0      222.5 x 445.0 um  r16_clean_run_10.rst
+run 10, flat              2ca2f7d   flat timing        +62.1   0.0    +2.6   n/a       n/a    n/a               r16_clean_run_10.rst
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================

@@ -55,6 +55,60 @@ commits in between change the top's round-two script, a probe script that
 10's round two then stopped on the same pin, as the scratch clone had, and
 its attempt 2 started by itself.
 
+Run 10's verdicts
+-----------------
+
+.. code-block:: text
+
+   01 engine-final PASS, 4517 s           07 signoff-jps_cluster PASS, 1148 s
+   02 check-utilization PASS, 3 s         07 signoff-jps_cluster_saturate PASS (only bench,gatesim), 206 s
+   02 engine-views PASS, 120 s            08 check-bus-plan PASS, 3 s
+   02 scan-shift-engine PASS, 229 s       09 scan-shift-cluster PASS, 1537 s
+   02 signoff-jps_engine PASS, 581 s      12 check-clock-skew PASS, 14 s
+   04 cluster-final PASS, 9643 s          12 check-ir-sum PASS, 0 s
+   07 check-channels PASS, 2 s            12 flat-timing PASS, 677 s
+   07 check-vt-share PASS, 3 s            13 check-exceptions PASS, 16 s
+   16 reset-xcheck-netlist PASS, 256 s    17 barrier-trip PASS, 1007 s
+
+   SIGNOFF PASS jps_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS jps_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+     PASS  record       16 of 16 items passed
+   make signoff: PASS, every step passed
+
+Wall time from 00:23:27 to 05:08:10 UTC, 4 h 45 min. The barrier round trip was 4 cycles at every engine (limit 7). The top's flow took 9,643 s
+against 7,372 s in run 9, of which about 40 minutes were the first,
+stopped attempt of ECO round two (03:08 to about 03:50 UTC). ``lock`` is not applicable in a clone
+without the locked limits beside it.
+
+Figures: engine setup +10.2 ps at SS, hold +3.5 ps at FF, 29,101
+synthesized and 25,635 logic cells, 42.6 mW; top setup +66.2 ps, hold
++4.7 ps (FF, shift), clock slew 36.6 ps, port skew 30.9 ps, 341.7 mW, 4,057
+logic cells (209,137 in all levels); engine clock pins 1.7, 1.7 and 1.8 ps
+apart at SS, TT and FF (late arrivals); IR sum VDD 2.03%, VSS 1.79%; SLVT
+18.0% of all cells (engine 18.4%, top 7.4%); widest channel 11.688 um;
+2,556 jumpers on M5 alone; 80 excepted endpoints, none between registers of
+one clock; scan 4 of 4 and 36 of 36 chains.
+
+Flat timing, worst slack in ps (setup / hold), SS func and FF func:
+
+.. code-block:: text
+
+   corner mode   inside_engines  engine_to_engine  engine_to_top  top_to_engine  inside_top   from_ports   to_ports
+   SS     func     184.2 / 8.7     746.6 / 104.1    719.7 / 12.4   569.3 / 116.5  480.8 / 25.6  62.1 / 31.0  199.3 / 76.7
+   FF     func     639.7 / 2.6     977.4 / 49.9     876.4 / 14.0   878.4 / 25.9   777.2 / 8.7   326.6 / 9.6  377.7 / 30.1
+
+   257,047 nets with parasitics, 0 unannotated; 4,319 boundary nets compared with the two files, 0 differ
+   flat_timing: PASS
+
+The worst flat hold is inside an engine at FF, +2.6 ps, against +3.5 ps in the
+engine's own run, 0.9 ps worse; which path and why was not looked at. The top's run on the views was not
+compared with flat timing endpoint by endpoint this time, as it was for
+run 9.
+
+What was not run: ``signoff run --release`` on run 10's layouts (Release 1.0
+stays on run 8's); ``make handoff`` on them; a second ``make signoff`` of one
+commit from start to end without a fast-forward during the run.
+
 Views' early derate against the engine's own arrivals
 -----------------------------------------------------
 

@@ -11,48 +11,42 @@ byte-wide register ring on its own clock gives status and error bits.
 
 ## Status
 
-The design is signed off on the layouts of run 8 (commit 9224144, record
-runs/r14_budgets_and_trunk.rst) at both levels, with every project script
-passing, and `signoff run --release` passes on both levels (Release 1.0).
-No `make signoff` from an empty build folder has yet given SIGNOFF PASS on
-both levels in one run.
-
-Run 9, the clean-checkout `make signoff` of 6f6be4c (record
-runs/r15_clean_run_9.rst, about 4 h 10 min), did not give run 8's layouts
-again, and failed:
+Run 10, `make signoff` started in a fresh clone with `build/` a link to an
+empty folder under /var/cache (record runs/r16_clean_run_10.rst), gave SIGNOFF
+PASS on both levels with every project script passing:
 
 ```
-02 signoff-jps_engine FAIL   routing: one M3 corner spacing (net3553 / u_update.u_normal.c0_e2[13])
-07 signoff-jps_cluster FAIL  levels (the engine's run), record (setup +88.4 ps against +30.3 recorded)
-12 flat-timing FAIL          hold -1.7 ps at SS, engine 0 res_out_data[174] into the west merge station
+01 engine-final PASS, 4517 s           07 signoff-jps_cluster PASS, 1148 s
+02 check-utilization PASS, 3 s         07 signoff-jps_cluster_saturate PASS (only bench,gatesim), 206 s
+02 engine-views PASS, 120 s            08 check-bus-plan PASS, 3 s
+02 scan-shift-engine PASS, 229 s       09 scan-shift-cluster PASS, 1537 s
+02 signoff-jps_engine PASS, 581 s      12 check-clock-skew PASS, 14 s
+04 cluster-final PASS, 9643 s          12 check-ir-sum PASS, 0 s
+07 check-channels PASS, 2 s            12 flat-timing PASS, 677 s
+07 check-vt-share PASS, 3 s            13 check-exceptions PASS, 16 s
+16 reset-xcheck-netlist PASS, 256 s    17 barrier-trip PASS, 1007 s
+
+SIGNOFF PASS jps_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS jps_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+make signoff: PASS, every step passed
 ```
 
-Every other step passed (engine setup +8.4 ps, hold +5.3 ps; top hold
-+4.5 ps; scan 36 of 36 and 4 of 4; reset; barrier 4 cycles; skew, IR sum,
-SLVT, channels, bus plan, exceptions). Causes and fixes:
+It ran from 00:23 to 05:08 UTC (4 h 45 min). The clone was made of 7674f46 at 00:23 UTC on 2026-12-25 and fast-forwarded
+twice while the run went on, each time before any stage read a changed file:
+to 42e9703 at 02:39, during the top's first ECO round (the script of the
+second round, which then stopped on the router's DRT-1231 and routed clean in
+its second attempt), and to 2ca2f7d at 04:10, during the same round's route
+(runs/signoff.csv recorded from a scratch build of the same engine and top,
+read by the top's sign-off from 04:21). The engine, the top's round-one
+ECO database and the final top database came out the same, file for file, as
+in the scratch build. `lock` is not applicable in a clone without the locked
+limits beside it. A `make signoff` of one commit from start to end, without a
+change during the run, has not been made since.
 
-- Synthesis gave the engine's 2,092 joined-net buffers their names in a
-  different order in each run, so every build was a different layout.
-  `make engine-synth` now writes the netlist in one canonical form
-  (5f9e9c1); the netlists of runs 7, 8, 9 and a fourth synthesis all become
-  one file.
-- The engine ECO's router reported no violation where its own checker, run
-  over the finished block, marks one. The ECO now checks the whole engine
-  and routes the marked nets again, or stops (5f9e9c1).
-- Flat timing dropped the engine's coupling capacitances on every net that
-  leaves an engine (3.78 fF read of 12.29 fF on that net). It now reads the
-  engine's parasitics with couplings grounded on their own nets (10fa215);
-  on run 9's layouts flat timing then passes, and the top's run on the views
-  and flat timing agree within 1.6 ps at that endpoint (+12.4 and +14.0 ps).
-- The top's `record` fails whenever the engine changes; with the engine now
-  repeatable, the figures are to be recorded from the first run built with
-  5f9e9c1.
-
-A scratch build of the engine alone from a fresh clone of 5f9e9c1 gave
-`SIGNOFF PASS jps_engine: 28 passed` (setup +10.2 ps, hold +3.5 ps), with the
-canonical netlist, no routing marker after its ECO, and the same netlist and
-global placement as the CI run of 103400c in another clone. The fixes have not
-yet run together end to end.
+Run 9 (6f6be4c, runs/r15_clean_run_9.rst) had failed engine `routing`, the
+top's `levels` and `record`, and flat timing; the fixes (canonical engine
+netlist and the ECO's routing check in 5f9e9c1, the engine's couplings in
+flat timing in 10fa215 and 58f95c3) all ran in run 10.
 
 ## Release 1.0
 
@@ -69,44 +63,45 @@ A first release run of the top failed `routing` only because the kernel's
 out-of-memory killer stopped its openroad (6.8 GB) while both release runs
 and the barrier simulation shared the machine; run again alone, it passed.
 `lock` is not applicable in the clone; `signoff lock` in the working copy
-gave `LOCK PASS`. The release's figures are those of the table below. The
-release rests on run 8, which reused the engine's build of run 7. A `make
+gave `LOCK PASS`. The release rests on run 8, which reused the engine's build
+of run 7; its figures are in runs/r14_budgets_and_trunk.rst. A `make
 signoff` of the release commit from an empty build folder (run 9) gave
-another engine and failed (see Status); the release's layouts are those of
-run 8.
+another engine and failed. Run 10 (see Status) passed from a clean checkout
+on other layouts, with a repeatable engine; no release has been marked on
+them. The layout pictures in runs/ (`jps_cluster_route.png`,
+`jps_engine_route.png`, `make pictures`) are of run 10's layouts.
 
 ## Targets and measured results
 
-Figures are from the `make signoff` of 9224144 (run 8, record
-runs/r14_budgets_and_trunk.rst; the run folders `build/signoff/jps_engine`,
-`jps_cluster`, `jps_cluster_release` and `build/checks` of that clone)
-unless a row says otherwise. They are the released layouts' figures. Open:
-no clean-checkout `make signoff` has reproduced them; run 9 (clean checkout
-of 6f6be4c) failed engine `routing`, the top's `levels` and `record`, and
-flat timing (see Status, and the `clean_checkout` row of `signoff/pending`).
+Figures are from run 10 (`make signoff` in a fresh clone of 7674f46,
+fast-forwarded to 2ca2f7d during the run; record runs/r16_clean_run_10.rst;
+the run folders `build/signoff/jps_engine`, `jps_cluster` and `build/checks`
+of that clone) unless a row says otherwise. Release 1.0 rests on run 8's
+layouts, whose figures are in runs/r14_budgets_and_trunk.rst.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 800 MHz | engine setup +5.9 ps, top +30.3 ps |
-| Hold at every corner and mode, 8 ps uncertainty | no negative slack | engine +4.5 ps, top +5.6 ps |
-| Clocks: tree, port skew, clock-pin slew | per sign-off | pass at both levels (top clock slew 44.4 ps, limit 60; port skew 30.1 ps) |
-| Slew and capacitance | per sign-off | pass at both levels (run 7: 3 pins at 337 to 343 ps against 320 ps at SS, fixed by the top's second ECO round) |
+| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 800 MHz | engine setup +10.2 ps, top +66.2 ps |
+| Hold at every corner and mode, 8 ps uncertainty | no negative slack | engine +3.5 ps, top +4.7 ps |
+| Clocks: tree, port skew, clock-pin slew | per sign-off | pass at both levels (top clock slew 36.6 ps, limit 60; port skew 30.9 ps) |
+| Slew and capacitance | per sign-off | pass at both levels |
 | Throughput `retire_pct`, 256-step workload | at least 95 | 97.3 |
 | Bench, coverage, mutants | all pass | pass (top: lines 99.6%, branches 98.7%, mutants 100%) |
-| Gate-level simulation, equivalence, RTL | all pass | pass at both levels (engine 22 of 22 tests) |
+| Gate-level simulation, equivalence, RTL | all pass | pass at both levels |
 | Cells | about 206,000 | 209,137 logic cells (8 x 25,635 + 4,057) |
 | Outlines | engine 10,701.1 um2, top 99,018.8 um2 | 10,701.0 um2 and 99,018.7 um2 |
 | Engine starting utilization | 56% | 55.87% (`check-utilization`) |
 | Channels between partitions | at most 12 um | 11.688 um (`check-channels`) |
-| SLVT share | at most 32% of cells | engine 18.1%, top 7.1%, all levels 17.8% (`check-vt-share`) |
+| SLVT share | at most 32% of cells | engine 18.4%, top 7.4%, all levels 18.0% (`check-vt-share`) |
 | Static IR drop, each level | engine 0.8%, top 2.2% | 0.627%, 1.405% |
 | Static IR drop, sum of levels | at most 3% per rail | VDD 2.03%, VSS 1.79% (`check-ir-sum`) |
-| Power at the workload | (reported) | 341.8 mW in all, 42.6 mW an engine (estimate, SRAMs at 3 mW) |
+| Power at the workload | (reported) | 341.7 mW in all, 42.6 mW an engine (estimate, SRAMs at 3 mW) |
 | DRC, LVS | no error beyond a stock block's | pass at both levels |
-| Bus plan against the layout | as planned | pass: 2,556 jumpers on M5 alone, 2 broadcast heads (`check-bus-plan`) |
+| Bus plan against the layout | as planned | pass: 2,556 jumpers on M5 alone (`check-bus-plan`) |
 | Timing exceptions | each with a reason, no same-clock path | 80 excepted endpoints, none same-clock (`check-exceptions`) |
-| Engine clock pins | within 10 ps | 7.9 ps at SS, 7.6 ps at TT, 7.4 ps at FF, late arrivals (`check-clock-skew`; 10.9 ps at SS in run 5, before the trunk rule) |
-| Flat timing across both levels | no negative slack, budgets held | every path met: setup +27.5 ps at SS, hold +4.6 ps at FF, jumpers hold +49.9 ps or more, 259,952 nets with parasitics and none without; every partition budget point held at every placement (tightest `res_out` at FF, 3.4 ps over its 40 ps point); read again with the engine's couplings on boundary nets (10fa215, run 8's layouts): the same worst setup and hold, `flat_timing: PASS` |
+| Engine clock pins | within 10 ps | 1.7 ps at SS, 1.7 ps at TT, 1.8 ps at FF, late arrivals (`check-clock-skew`) |
+| Flat timing across both levels | no negative slack, budgets held | every path met: setup +62.1 ps at SS, hold +2.6 ps at FF (inside an engine), jumpers hold +49.9 ps or more; 257,047 nets with parasitics and none without; 4,319 boundary nets' wire capacitance equal to the two files' sum; every partition budget point held at every placement (tightest `res_out` at FF, 4.2 ps over its 40 ps point) |
+| Engine views against flat timing | views no more optimistic | early derate 0.89 against 0.8978 allowed at SS (`check-view-derate`, engine of 5f9e9c1, run separately) |
 | Scan shift through every chain | all chains | engine 4 of 4; cluster 36 of 36 (`scan-shift-cluster`) |
 | Four-state reset simulation | no unknown control output | pass on the top's final netlist (`reset-xcheck-netlist`) |
 | Barrier round trip, netlist simulation | at most 7 cycles | 4 cycles at every engine (`barrier-trip`) |
@@ -117,15 +112,19 @@ paths and power through them are estimates, as are the power figures, which use
 
 ## Open items
 
-`signoff/pending` holds one row of the project's own (`clean_checkout`): the
-clean-checkout run that has not yet passed. Weaknesses and deviations that
-are written down:
+`signoff/pending` holds no row of the project's own. Weaknesses and
+deviations that are written down:
 
-- No single `make signoff` from an empty build folder has yet given SIGNOFF
-  PASS on both levels: run 7 (7944c44) failed the top's slew and record;
-  run 8 passed every step but the top's record and reused run 7's build
-  folder; run 9 (6f6be4c) built another engine, which failed `routing`, and
-  from it the top's `levels` and `record` and flat timing (see Status).
+- Run 10, the clean-checkout run that passed every step, was fast-forwarded
+  twice while it ran (see Status): to the top's new ECO round-two script
+  before that round began, and to the recorded figures before the top's
+  sign-off. No `make signoff` of one commit, unchanged from start to end, has
+  passed since; runs 7 to 9 did not pass.
+- The top's ECO round two meets the router's DRT-1231 (a pin without access
+  point on a net the round did not touch) by starting the round again with
+  that net routed as well (42e9703). The cause inside the router is not
+  known. The engine's ECO has no such handling: a DRT-1231 there stops the
+  run.
 - Flat timing before 10fa215 (runs 5 to 9) read the nets that leave an
   engine without the engine's coupling capacitances; its figures on those
   nets were optimistic for setup and pessimistic for hold. Flat timing now
@@ -136,8 +135,9 @@ are written down:
   reach the engines with 100 to 211 ps edges (trial v7, SS), while the engine
   views' setup and hold checks are scalars taken with a sharp edge; flat
   timing sees those paths and meets them (those edges were measured without
-  the engine's couplings on the nets, so they are low). The same nets lie close to the
-  slew limit, which the top's second ECO round now holds.
+  the engine's couplings on the nets, so they are low, and were not
+  measured again). The same nets lie close to the slew limit, which the
+  top's second ECO round now holds.
 - The design document planned the spine runs on M5 and M7 and the strip's
   result runs on M4 and M6; the flow sets no layers for them, and the spine
   runs 90% on M3. The bus plan check holds the top's range only.
@@ -153,12 +153,13 @@ are written down:
   (all at `res_out_data[192]` rising), so the derate may be at most 0.8978,
   0.8996 and 0.9050: 0.89 holds with under 1% to spare at SS. It is not part
   of `make signoff` yet, and the engine ECO does not look at it.
-- The engine's setup margin is thin (+5.9 ps at SS in run 8, +8.4 ps in
-  run 9, +1.7 ps in run 5).
+- The engine's setup margin is thin (+10.2 ps at SS in run 10, +5.9 ps in
+  run 8, +8.4 ps in run 9, +1.7 ps in run 5); its hold is +3.5 ps alone and
+  +2.6 ps inside the flat session (FF, run 10).
 - The flow's makefiles are driven by file dates: rerunning `make signoff` in a
   build folder rewrites the engine views, and their new dates make the top's
-  flow start again from its floorplan (seen in run 8). A clean checkout is
-  not affected.
+  flow start again from its floorplan (seen in run 8 and in the scratch
+  build beside run 10). A clean checkout is not affected.
 - The engine ECO's routing check reroutes the whole engine each time it
   finds a marker (the router in this version routes every net again when
   called a second time in a session), about 24 minutes a round.
