@@ -138,6 +138,9 @@ same canonical netlist and global placement as the CI run):
    early_ratio: FF: ... 0.9527 at res_out_data[192] (rise, early 196.4, late 206.2); ... at most 0.9050, is 0.89
    check-view-derate: PASS
 
+Run on run 10's engine in its clone after the run (2ca2f7d), it gave the same
+three lines and ``check-view-derate: PASS``.
+
 The 10 output edges without a timed path are ``res_out_data[95:91]``, held at
 0 (interface, Results). With the views' derate set to 0.90 in a copy of the
 top's constraints the script failed at SS (exit 1); with the line removed it

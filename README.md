@@ -101,7 +101,7 @@ layouts, whose figures are in runs/r14_budgets_and_trunk.rst.
 | Timing exceptions | each with a reason, no same-clock path | 80 excepted endpoints, none same-clock (`check-exceptions`) |
 | Engine clock pins | within 10 ps | 1.7 ps at SS, 1.7 ps at TT, 1.8 ps at FF, late arrivals (`check-clock-skew`) |
 | Flat timing across both levels | no negative slack, budgets held | every path met: setup +62.1 ps at SS, hold +2.6 ps at FF (inside an engine), jumpers hold +49.9 ps or more; 257,047 nets with parasitics and none without; 4,319 boundary nets' wire capacitance equal to the two files' sum; every partition budget point held at every placement (tightest `res_out` at FF, 4.2 ps over its 40 ps point) |
-| Engine views against flat timing | views no more optimistic | early derate 0.89 against 0.8978 allowed at SS (`check-view-derate`, engine of 5f9e9c1, run separately) |
+| Engine views against flat timing | views no more optimistic | early derate 0.89 against 0.8978 allowed at SS (`check-view-derate`, run on run 10's engine after the run; not a step of `make signoff`) |
 | Scan shift through every chain | all chains | engine 4 of 4; cluster 36 of 36 (`scan-shift-cluster`) |
 | Four-state reset simulation | no unknown control output | pass on the top's final netlist (`reset-xcheck-netlist`) |
 | Barrier round trip, netlist simulation | at most 7 cycles | 4 cycles at every engine (`barrier-trip`) |
@@ -148,7 +148,8 @@ deviations that are written down:
   (flow/views/early_ratio.tcl) measures the engine's own early and late
   arrivals at every output without derates, one corner a session, and fails
   when the views' derate exceeds what the smallest ratio allows. On the
-  engine of 5f9e9c1 (scratch build, runs/r16_clean_run_10.rst) the
+  engine of 5f9e9c1 (the scratch build and run 10, the same files;
+  runs/r16_clean_run_10.rst) the
   smallest early/late ratio is 0.9450 at SS, 0.9470 at TT and 0.9527 at FF
   (all at `res_out_data[192]` rising), so the derate may be at most 0.8978,
   0.8996 and 0.9050: 0.89 holds with under 1% to spare at SS. It is not part
