@@ -77,7 +77,13 @@ Figures are from run 10 (`make signoff` in a fresh clone of 7674f46,
 fast-forwarded to 2ca2f7d during the run; record runs/r16_clean_run_10.rst;
 the run folders `build/signoff/jps_engine`, `jps_cluster` and `build/checks`
 of that clone) unless a row says otherwise. Release 1.0 rests on run 8's
-layouts, whose figures are in runs/r14_budgets_and_trunk.rst.
+layouts, whose figures are in runs/r14_budgets_and_trunk.rst. Every target
+below is met and `signoff/pending` is empty. Open (see Open items): run 10's
+clone was fast-forwarded twice during the run, so no `make signoff` of one
+unchanged commit has passed yet; no release was marked on run 10's layouts
+(`signoff run --release` and `make handoff` not run on them); the engine's
+setup (+10.2 ps) and flat hold inside an engine (+2.6 ps) are thin; the spine
+runs on M3 against the planned M5 and M7.
 
 | Target | Limit | Measured |
 |---|---|---|
