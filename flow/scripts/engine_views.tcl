@@ -54,37 +54,49 @@ set tag $::env(ENGINE_VIEW_CORNER)
 set latency [open $views_dir/jps_engine_latency_$tag.txt w]
 puts $latency [format %.1f [mean_clock_arrival clk]]
 close $latency
-write_timing_model -library_name jps_engine_$tag $views_dir/jps_engine_$tag.lib
-
-# The model's setup and hold checks are scalars, taken with a sharp edge at
-# every input, and a top net with a 700 ps edge met them on the views while
-# flat timing missed. The inputs that the top drives over long nets (scan
-# inputs, test controls, reset and advance) carry a transition limit, so that
-# the top's repair buffers such nets. The bus inputs are left without one:
-# with a limit there the top's repair buffered 422 nets, most of them row 0's
-# broadcast inputs under the strip, and global routing overflowed.
-set lib_in [open $views_dir/jps_engine_$tag.lib]
-set lib_text [read $lib_in]
-close $lib_in
-set limited 0
-set lines {}
-set pin ""
-foreach line [split $lib_text "\n"] {
-  regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
-  lappend lines $line
-  if {[regexp {^(\s*)direction : input;} $line -> indent] &&
-      [regexp {^(scan_in\[\d+\]|scan_en|test_mode|rst_n|bar_advance)$} $pin]} {
-    lappend lines "${indent}max_transition : $::env(ENGINE_INPUT_MAX_TRANSITION);"
-    incr limited
+# Port arcs with the derates
+# The model is written with scan_en and test_mode free, so that the view
+# carries the scan and test inputs' checks for shift as well. Each data
+# input's transition limit is the edge that the engine's own constraints
+# give it, which the engine was closed for.
+set limits {}
+foreach port [all_inputs -no_clocks] {
+  set edge [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+  if {$edge <= 0} {
+    error "engine_views: the constraints give [get_name $port] no input transition"
   }
+  dict set limits [get_name $port] [format %.0f $edge]
 }
-if {$limited == 0} {
-  error "engine_views: no input pin found in $views_dir/jps_engine_$tag.lib"
+unset_case_analysis [get_ports {scan_en test_mode}]
+file mkdir $views_dir/model
+write_timing_model -library_name jps_engine_$tag $views_dir/model/jps_engine_$tag.lib
+
+source $::env(PROJECT_DIR)/flow/views/port_view.tcl
+set clock_slews {5 20 40 80}
+set largest [tcl::mathfunc::max {*}[dict values $limits]]
+set data_slews [list 5 40 120 $largest]
+set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+set clock_of [dict create]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  dict set clock_of [get_name $port] clk
 }
-set lib_out [open $views_dir/jps_engine_$tag.lib w]
-puts -nonewline $lib_out [join $lines "\n"]
-close $lib_out
-puts "engine_views: transition limit of $::env(ENGINE_INPUT_MAX_TRANSITION) ps on $limited input pins"
+set measured [port_view_measure $clock_of $clock_slews $data_slews $loads]
+
+# The top's late cell derate, which it applies to the view cells too
+set top_sdc [open $::env(PROJECT_DIR)/constraints/jps_cluster.sdc]
+set top_text [read $top_sdc]
+close $top_sdc
+if {![regexp -line {^set_timing_derate -late (\S+) -cell_delay$} $top_text -> top_late_derate]} {
+  error "engine_views: no global late cell derate in the top's constraints"
+}
+lassign [port_view_write $views_dir/model/jps_engine_$tag.lib $views_dir/jps_engine_$tag.lib $clock_of $measured \
+  $clock_slews $data_slews $loads $limits $top_late_derate] ratio ratio_at timed
+puts [format "engine_views: %s, %d ports with measured arcs, largest early derate that covers every output %.4f (%s)" \
+  $tag $timed $ratio $ratio_at]
+set ratio_file [open $views_dir/jps_engine_early_derate_$tag.txt w]
+puts $ratio_file [format "%.4f %s" $ratio $ratio_at]
+close $ratio_file
+
 if {$tag eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/jps_engine.lef
 }
