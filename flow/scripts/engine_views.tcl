@@ -48,17 +48,41 @@ if {[file exists $spef]} {
 set_clock_latency -source 0 [all_clocks]
 
 set tag $::env(ENGINE_VIEW_CORNER)
+source $::env(PROJECT_DIR)/flow/views/port_view.tcl
+set clock_slews {5 20 40 80}
+set loads $::env(ENGINE_VIEW_LOADS)
+
+# Each data port that reaches a cell, against clk. The view carries the scan
+# and test inputs' checks for shift as well, so scan_en and test_mode are free.
+set clock_of [dict create]
+set block [ord::get_db_block]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set net [[$block findBTerm [get_name $port]] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]]} {
+    dict set clock_of [get_name $port] clk
+  }
+}
+
+# Outputs at one load, in a session of their own
+if {[info exists ::env(ENGINE_VIEW_LOAD)] && $::env(ENGINE_VIEW_LOAD) ne ""} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set table [port_view_measure_outputs $clock_of $clock_slews $::env(ENGINE_VIEW_LOAD)]
+  file mkdir $views_dir/loads
+  set file [open $views_dir/loads/${tag}_$::env(ENGINE_VIEW_LOAD).txt w]
+  puts $file $table
+  close $file
+  puts "engine_views: $tag outputs at $::env(ENGINE_VIEW_LOAD) fF"
+  exit 0
+}
 
 # Mean clock arrival at the engine's registers from its clk pin, which the
 # top's register tree is delayed to match
 set latency [open $views_dir/jps_engine_latency_$tag.txt w]
 puts $latency [format %.1f [mean_clock_arrival clk]]
 close $latency
-# Port arcs with the derates
-# The model is written with scan_en and test_mode free, so that the view
-# carries the scan and test inputs' checks for shift as well. Each data
-# input's transition limit is the edge that the engine's own constraints
-# give it, which the engine was closed for.
+
+# Each data input's transition limit is the edge that the engine's own
+# constraints give it, which the engine was closed for.
 set limits {}
 foreach port [all_inputs -no_clocks] {
   set edge [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
@@ -67,20 +91,23 @@ foreach port [all_inputs -no_clocks] {
   }
   dict set limits [get_name $port] [format %.0f $edge]
 }
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 file mkdir $views_dir/model
 write_timing_model -library_name jps_engine_$tag $views_dir/model/jps_engine_$tag.lib
 
-source $::env(PROJECT_DIR)/flow/views/port_view.tcl
-set clock_slews {5 20 40 80}
-set largest [tcl::mathfunc::max {*}[dict values $limits]]
-set data_slews [list 5 40 120 $largest]
-set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
-set clock_of [dict create]
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  dict set clock_of [get_name $port] clk
+# Every limit is a point of the check tables, so that a check at a limit is
+# read off the table rather than from a line between points.
+set data_slews [lsort -real -unique [concat {5 20 40 120} [dict values $limits]]]
+set measured [port_view_measure_inputs $clock_of $clock_slews $data_slews]
+set load_files {}
+foreach load $loads {
+  lappend load_files $views_dir/loads/${tag}_$load.txt
+  if {![file exists [lindex $load_files end]]} {
+    error "engine_views: no output table at $load fF for $tag"
+  }
 }
-set measured [port_view_measure $clock_of $clock_slews $data_slews $loads]
+set measured [dict merge $measured [port_view_merge_outputs $load_files]]
 
 # The top's late cell derate, which it applies to the view cells too
 set top_sdc [open $::env(PROJECT_DIR)/constraints/jps_cluster.sdc]

@@ -23,7 +23,7 @@ signoff:
 
 SIGNOFF_STEP_NAMES = engine-final engine-views cluster-final \
   signoff-jps_engine signoff-jps_cluster signoff-jps_cluster_saturate flat-timing \
-  check-utilization check-vt-share check-channels check-ir-sum check-bus-plan check-clock-skew check-exceptions \
+  check-utilization check-vt-share check-channels check-ir-sum check-bus-plan check-clock-skew check-exceptions check-views \
   scan-shift-engine scan-shift-cluster reset-xcheck-netlist barrier-trip
 
 signoff-steps: $(addprefix $(DONE)/,$(SIGNOFF_STEP_NAMES))
@@ -70,6 +70,10 @@ $(DONE)/flat-timing: $(DONE)/signoff-jps_engine $(DONE)/signoff-jps_cluster
 
 $(DONE)/check-exceptions: $(DONE)/signoff-jps_cluster
 	@$(STEP) check-exceptions "cluster-final" $(MAKE) -j1 --no-print-directory check-exceptions SIGNOFF_OUT=$(SIGNOFF_RUNS)
+	@touch $@
+
+$(DONE)/check-views: $(DONE)/signoff-jps_engine $(DONE)/engine-views
+	@$(STEP) check-views "engine-final engine-views" $(MAKE) -j1 --no-print-directory check-views VIEW_CHECK_SIGNOFF=$(CURDIR)/$(SIGNOFF_RUNS)
 	@touch $@
 
 $(DONE)/check-utilization: $(DONE)/engine-final

@@ -34,21 +34,11 @@ proc port_view_slack {port property} {
 # setup check is the period less the slack, a hold check the negated hold
 # slack, and an output's late arrival the period less its slack. Every clock
 # pin gets the same transition at each point.
-proc port_view_measure {clock_of clock_slews data_slews loads} {
-  set clock_ports [get_ports [lsort -unique [dict values $clock_of]]]
-  set inputs {}
-  set outputs {}
+proc port_view_setup {clock_of} {
   set period [dict create]
   dict for {name clock} $clock_of {
     set port [get_ports $name]
-    if {[get_property $port direction] eq "input"} {
-      lappend inputs $port
-    } else {
-      lappend outputs $port
-    }
     dict set period $name [get_property [get_clocks $clock] period]
-    unset_input_delay $port
-    unset_output_delay $port
     if {[get_property $port direction] eq "input"} {
       set_input_delay 0 -clock $clock $port
     } else {
@@ -57,11 +47,28 @@ proc port_view_measure {clock_of clock_slews data_slews loads} {
   }
   set_clock_uncertainty -setup 0 [all_clocks]
   set_clock_uncertainty -hold 0 [all_clocks]
+  return $period
+}
 
+proc port_view_ports {clock_of direction} {
+  set ports {}
+  dict for {name clock} $clock_of {
+    set port [get_ports $name]
+    if {[get_property $port direction] eq $direction} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
+# Checks at every input over the clock and data transitions
+proc port_view_measure_inputs {clock_of clock_slews data_slews} {
+  set period [port_view_setup $clock_of]
+  set inputs [port_view_ports $clock_of input]
+  set clock_ports [get_ports [lsort -unique [dict values $clock_of]]]
   set table [dict create]
   foreach clock_slew $clock_slews {
     set_input_transition $clock_slew $clock_ports
-    set_load [lindex $loads 0] $outputs
     foreach data_slew $data_slews {
       set_input_transition $data_slew $inputs
       foreach port $inputs {
@@ -70,27 +77,65 @@ proc port_view_measure {clock_of clock_slews data_slews loads} {
         foreach edge {rise fall} {
           set setup [port_view_slack $port slack_max_$edge]
           set hold [port_view_slack $port slack_min_$edge]
-          dict lappend table $name setup_$edge [expr {$setup eq "" ? "" : $cycle - $setup}]
-          dict lappend table $name hold_$edge [expr {$hold eq "" ? "" : -$hold}]
-        }
-      }
-    }
-    foreach load $loads {
-      set_load $load $outputs
-      foreach port $outputs {
-        set name [get_name $port]
-        set cycle [dict get $period $name]
-        foreach edge {rise fall} {
-          set late [port_view_slack $port slack_max_$edge]
-          set early [port_view_slack $port slack_min_$edge]
-          dict lappend table $name late_$edge [expr {$late eq "" ? "" : $cycle - $late}]
-          dict lappend table $name early_$edge $early
-          dict lappend table $name slew_$edge [get_property $port slew_max_$edge]
+          dict lappend table [list $name setup_$edge] [expr {$setup eq "" ? "" : $cycle - $setup}]
+          dict lappend table [list $name hold_$edge] [expr {$hold eq "" ? "" : -$hold}]
         }
       }
     }
   }
   return $table
+}
+
+# Clock-to-output arrivals and output transitions over the clock transition,
+# at one load. The timer keeps the delays of a port's first load when set_load
+# changes it again on an annotated net, so each load is measured in a session
+# of its own, with the load set before the first timing update.
+proc port_view_measure_outputs {clock_of clock_slews load} {
+  set period [port_view_setup $clock_of]
+  set outputs [port_view_ports $clock_of output]
+  set clock_ports [get_ports [lsort -unique [dict values $clock_of]]]
+  set_load $load $outputs
+  set table [dict create]
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    foreach port $outputs {
+      set name [get_name $port]
+      set cycle [dict get $period $name]
+      foreach edge {rise fall} {
+        set late [port_view_slack $port slack_max_$edge]
+        set early [port_view_slack $port slack_min_$edge]
+        dict lappend table [list $name late_$edge] [expr {$late eq "" ? "" : $cycle - $late}]
+        dict lappend table [list $name early_$edge] $early
+        dict lappend table [list $name slew_$edge] [get_property $port slew_max_$edge]
+      }
+    }
+  }
+  return $table
+}
+
+# Output tables of all loads, each read from its session's file, as rows
+# over the clock transition and columns over the load
+proc port_view_merge_outputs {files} {
+  set merged [dict create]
+  foreach path $files {
+    set file [open $path]
+    set table [read $file]
+    close $file
+    dict for {key values} $table {
+      dict lappend merged $key $values
+    }
+  }
+  set result [dict create]
+  dict for {key columns} $merged {
+    set values {}
+    for {set row 0} {$row < [llength [lindex $columns 0]]} {incr row} {
+      foreach column $columns {
+        lappend values [lindex $column $row]
+      }
+    }
+    dict set result $key $values
+  }
+  return $result
 }
 
 # Values of one figure as Liberty rows, or "" when none was timed. Every
@@ -101,7 +146,7 @@ proc port_view_rows {values columns scale name figure} {
     return ""
   }
   if {[llength $timed] != [llength $values]} {
-    port_view_fail "$name $figure is timed at [llength $timed] of [llength $values] points"
+    port_view_fail "$name $figure is timed at [llength $timed] of [llength $values] points: $values"
   }
   set rows {}
   for {set start 0} {$start < [llength $values]} {incr start $columns} {
@@ -179,6 +224,7 @@ proc port_view_write {base output clock_of measured clock_slews data_slews loads
 
     if {[regexp {^(\s*)pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> indent name]} {
       set pin $name
+      set pin_capacitance ""
       set pin_indent $indent
       set pin_depth $depth
       lappend result $line
@@ -198,43 +244,55 @@ proc port_view_write {base output clock_of measured clock_slews data_slews loads
     if {[dict exists $clock_of $pin] && [regexp {^\s*max_transition\s*:} $line]} {
       continue
     }
+    if {$pin ne "" && [regexp {^\s*capacitance\s*:\s*([0-9.eE+-]+)\s*;} $line -> capacitance]} {
+      set pin_capacitance $capacitance
+    }
 
     incr depth [expr {$opens - $closes}]
     if {$pin ne "" && $depth == $pin_depth} {
       # Closing brace of the pin: its measured arcs go in ahead of it
       if {[dict exists $clock_of $pin]} {
         set clock [dict get $clock_of $pin]
-        set arcs [dict get $measured $pin]
         set inner "${pin_indent}    "
         foreach {type prefix} {setup_rising setup hold_rising hold} {
-          if {![dict exists $arcs ${prefix}_rise]} {
+          if {![dict exists $measured [list $pin ${prefix}_rise]]} {
             break
           }
-          set rise [port_view_rows [dict get $arcs ${prefix}_rise] [llength $data_slews] 1.0 $pin ${prefix}_rise]
-          set fall [port_view_rows [dict get $arcs ${prefix}_fall] [llength $data_slews] 1.0 $pin ${prefix}_fall]
+          set rise [port_view_rows [dict get $measured [list $pin ${prefix}_rise]] [llength $data_slews] 1.0 $pin ${prefix}_rise]
+          set fall [port_view_rows [dict get $measured [list $pin ${prefix}_fall]] [llength $data_slews] 1.0 $pin ${prefix}_fall]
           if {$rise eq "" && $fall eq ""} {
             continue
           }
           lappend result "${pin_indent}  timing() \{" "${inner}related_pin : \"$clock\";" "${inner}timing_type : $type;"
           foreach {group rows} [list rise_constraint $rise fall_constraint $fall] {
             if {$rows ne ""} {
-              lappend result "${inner}$group(port_view_check) \{" "${inner}  values($rows);" "${inner}\}"
+              lappend result "${inner}${group}(port_view_check) \{" "${inner}  values($rows);" "${inner}\}"
             }
           }
           lappend result "${pin_indent}  \}"
           dict lappend written $pin $type
         }
-        if {[dict exists $arcs late_rise]} {
+        if {[dict exists $measured [list $pin late_rise]]} {
+          # The timer adds the output pin's own capacitance, the engine's
+          # wire to the pin, to the load, so the loads are indexed with it.
+          if {$pin_capacitance eq ""} {
+            port_view_fail "output $pin has no capacitance in $base"
+          }
+          set totals {}
+          foreach load $loads {
+            lappend totals [format %.3f [expr {$load + $pin_capacitance}]]
+          }
+          set index "${inner}  index_1(\"[join $clock_slews {, }]\");\n${inner}  index_2(\"[join $totals {, }]\");"
           set groups {}
           foreach edge {rise fall} {
-            set late [port_view_rows [dict get $arcs late_$edge] [llength $loads] [expr {1.0 / $late_derate}] $pin late_$edge]
+            set late [port_view_rows [dict get $measured [list $pin late_$edge]] [llength $loads] [expr {1.0 / $late_derate}] $pin late_$edge]
             if {$late eq ""} {
               continue
             }
-            set slew [port_view_rows [dict get $arcs slew_$edge] [llength $loads] 1.0 $pin slew_$edge]
-            lappend groups "${inner}cell_$edge\(port_view_delay) \{" "${inner}  values($late);" "${inner}\}" \
-              "${inner}${edge}_transition(port_view_delay) \{" "${inner}  values($slew);" "${inner}\}"
-            foreach early [dict get $arcs early_$edge] late [dict get $arcs late_$edge] {
+            set slew [port_view_rows [dict get $measured [list $pin slew_$edge]] [llength $loads] 1.0 $pin slew_$edge]
+            lappend groups "${inner}cell_$edge\(port_view_delay) \{" $index "${inner}  values($late);" "${inner}\}" \
+              "${inner}${edge}_transition(port_view_delay) \{" $index "${inner}  values($slew);" "${inner}\}"
+            foreach early [dict get $measured [list $pin early_$edge]] late [dict get $measured [list $pin late_$edge]] {
               set ratio [expr {$early / ($late / $late_derate)}]
               if {$ratio < $smallest_ratio} {
                 set smallest_ratio $ratio

@@ -81,10 +81,13 @@ proc port_slacks {clock_of} {
       exit 1
     }
     set direction [get_property $port direction]
-    foreach {figure property} {late_rise slack_max_rise late_fall slack_max_fall early_rise slack_min_rise early_fall slack_min_fall} {
-      set value [get_property $port $property]
-      if {$value ne "" && abs($value) < 1e20} {
-        dict set slacks "$name [dict get {input setup output late} $direction]_$figure" $value
+    foreach side {max min} {
+      set figure [dict get {input {max setup min hold} output {max late min early}} $direction $side]
+      foreach edge {rise fall} {
+        set value [get_property $port slack_${side}_$edge]
+        if {$value ne "" && abs($value) < 1e20} {
+          dict set slacks "$name ${figure}_$edge" $value
+        }
       }
     }
   }
@@ -106,16 +109,36 @@ if {$side eq "netlist"} {
     exit 1
   }
 
+  # The clock pins get an edge of their own instead of a driving cell, as a
+  # view's clock pin sees the edge that the level above computes at the pin.
+  set sdc_in [open [input_file [setting VIEW_CHECK_SDC]]]
+  set kept {}
+  set dropped 0
+  foreach line [split [read $sdc_in] "\n"] {
+    if {[regexp {^\s*set_driving_cell .*\[get_ports (clk|\{clk\})\]\s*$} $line]} {
+      incr dropped
+    } else {
+      lappend kept $line
+    }
+  }
+  close $sdc_in
+  set sdc_copy $out_dir/${tag}_source.sdc
+  set sdc_out [open $sdc_copy w]
+  puts $sdc_out [join $kept "\n"]
+  close $sdc_out
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
-  read_sdc [input_file [setting VIEW_CHECK_SDC]]
+  read_sdc $sdc_copy
   set_propagated_clock [all_clocks]
+  set_input_transition [setting VIEW_CHECK_CLOCK_EDGE] [get_ports $clocks]
+  puts "view_check: $dropped driving cells of clock pins replaced by a [setting VIEW_CHECK_CLOCK_EDGE] ps edge"
 
   # Port delays from the clock edge at the pin
-  dict for {name clock} $clock_of {
-    set port [get_ports $name]
-    unset_input_delay $port
-    unset_output_delay $port
+  # Ports without an arc in the view take the first clock, since the view
+  # side has no reference pin to count their delays from.
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_name $port]
+    set clock [expr {[dict exists $clock_of $name] ? [dict get $clock_of $name] : [lindex $clocks 0]}]
     if {[get_property $port direction] eq "input"} {
       set_input_delay 0 -clock $clock $port
     } else {
@@ -140,6 +163,7 @@ if {$side ne "view"} {
 }
 
 # Wrapper with the view alone
+read_liberty $view_lib
 set ports [dict create]
 foreach name [concat $clocks [dict keys $clock_of]] {
   if {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
