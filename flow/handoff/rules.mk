@@ -14,7 +14,6 @@ HANDOFF_CLUSTER_ODB      = $(HANDOFF_CLUSTER_RESULTS)/6_final.odb
 HANDOFF_ENGINE_ODB       = $(HANDOFF_ENGINE_RESULTS)/6_final.odb
 HANDOFF_SRAM_LIBS        = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
                            $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
-HANDOFF_RULES            = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 HANDOFF_CLUSTER = $(HANDOFF_OUT)/jps_cluster
 HANDOFF_ENGINE  = $(HANDOFF_OUT)/jps_engine
@@ -29,6 +28,23 @@ HANDOFF_VIEWS = \
 HANDOFF_ENV = PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_WORK=$(HANDOFF_WORK)
 HANDOFF_OPENROAD = $(OPENROAD) -threads $(HANDOFF_THREADS) -no_splash -exit
 
+# Sign-off runs
+# Every input of a view is held to its level's sign-off report: the run must be
+# a whole one that ended SIGNOFF PASS, and must list the file's checksum.
+# Netlists and parasitics are sign-off's own, written from the database that
+# its report lists. A report is a prerequisite where it exists, so that a new
+# run makes the views again. Where it is missing, the hold itself fails.
+HANDOFF_CLUSTER_SIGNOFF = $(HANDOFF_SIGNOFF)/jps_cluster
+HANDOFF_ENGINE_SIGNOFF  = $(HANDOFF_SIGNOFF)/jps_engine
+HANDOFF_CLUSTER_REPORT  = $(wildcard $(HANDOFF_CLUSTER_SIGNOFF)/report.json)
+HANDOFF_ENGINE_REPORT   = $(wildcard $(HANDOFF_ENGINE_SIGNOFF)/report.json)
+
+handoff_hold = $(PYTHON) flow/handoff/signoff_input.py --require --report $(HANDOFF_SIGNOFF)/$(1)/report.json $(2)
+
+handoff_from_signoff = mkdir -p $(@D); \
+  [ -s $(HANDOFF_SIGNOFF)/$(1) ] || { echo "handoff: FAIL, $@: sign-off wrote no $(HANDOFF_SIGNOFF)/$(1)"; exit 1; }; \
+  cp $(HANDOFF_SIGNOFF)/$(1) $@ && echo "handoff: $@ from $(HANDOFF_SIGNOFF)/$(1)"
+
 # A session writes its log into the work folder. On failure its target is
 # removed, so that a rerun does not take a partial view for a finished one.
 handoff_session = mkdir -p $(@D) $(HANDOFF_WORK); \
@@ -38,6 +54,8 @@ handoff_session = mkdir -p $(@D) $(HANDOFF_WORK); \
 .PHONY: handoff handoff-views handoff-check-abstract handoff-check-liberty
 
 handoff:
+	@$(call handoff_hold,jps_engine,$(HANDOFF_ENGINE_ODB))
+	@$(call handoff_hold,jps_cluster,$(HANDOFF_CLUSTER_ODB))
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
 	@$(MAKE) --no-print-directory handoff-check-liberty
 	@cd $(HANDOFF_OUT) && sha256sum jps_cluster/* jps_engine/* > SHA256SUMS
@@ -54,41 +72,48 @@ $(HANDOFF_ENGINE_VIEWS)/jps_engine.lef $(foreach corner,$(HANDOFF_CORNERS),$(HAN
 	  ENGINE_VIEWS_DIR=$(abspath $(HANDOFF_ENGINE_VIEWS))
 
 # GDS
-$(HANDOFF_CLUSTER)/jps_cluster.gds: $(HANDOFF_CLUSTER_RESULTS)/6_final.gds flow/handoff/check_gds.py
+$(HANDOFF_CLUSTER)/jps_cluster.gds: $(HANDOFF_CLUSTER_RESULTS)/6_final.gds flow/handoff/check_gds.py $(HANDOFF_CLUSTER_REPORT)
 	@mkdir -p $(@D)
-	@$(PYTHON) flow/handoff/signoff_input.py --report $(HANDOFF_SIGNOFF)/jps_cluster/report.json $<
+	@$(call handoff_hold,jps_cluster,$<)
 	cp $< $@
 	@$(PYTHON) flow/handoff/check_gds.py $@ --top jps_cluster --merged jps_engine || { rm -f $@; exit 1; }
 
-$(HANDOFF_ENGINE)/jps_engine.gds: $(HANDOFF_ENGINE_RESULTS)/6_final.gds flow/handoff/check_gds.py
+# The engine's is also the one merged into the cluster's.
+$(HANDOFF_ENGINE)/jps_engine.gds: $(HANDOFF_ENGINE_RESULTS)/6_final.gds flow/handoff/check_gds.py \
+    $(HANDOFF_ENGINE_REPORT) $(HANDOFF_CLUSTER_REPORT)
 	@mkdir -p $(@D)
-	@$(PYTHON) flow/handoff/signoff_input.py --report $(HANDOFF_SIGNOFF)/jps_engine/report.json $<
+	@$(call handoff_hold,jps_engine,$<)
+	@$(call handoff_hold,jps_cluster,$<)
 	cp $< $@
 	@$(PYTHON) flow/handoff/check_gds.py $@ --top jps_engine || { rm -f $@; exit 1; }
 
 # Netlists
-$(HANDOFF_CLUSTER)/jps_cluster.v: $(HANDOFF_CLUSTER_RESULTS)/6_final.v $(HANDOFF_CLUSTER_ODB)
-	@mkdir -p $(@D)
-	@$(PYTHON) flow/handoff/signoff_input.py --report $(HANDOFF_SIGNOFF)/jps_cluster/report.json $(HANDOFF_CLUSTER_ODB)
-	cp $< $@
+# The flow's 6_final.v is not among a report's inputs, so the netlist is the
+# one sign-off wrote from the listed database and simulated.
+$(HANDOFF_CLUSTER)/jps_cluster.v: $(HANDOFF_CLUSTER_ODB) $(HANDOFF_CLUSTER_REPORT)
+	@$(call handoff_hold,jps_cluster,$<)
+	@$(call handoff_from_signoff,jps_cluster/layout/final.v)
 
-$(HANDOFF_ENGINE)/jps_engine.v: $(HANDOFF_ENGINE_RESULTS)/6_final.v $(HANDOFF_ENGINE_ODB)
-	@mkdir -p $(@D)
-	@$(PYTHON) flow/handoff/signoff_input.py --report $(HANDOFF_SIGNOFF)/jps_engine/report.json $(HANDOFF_ENGINE_ODB)
-	cp $< $@
+$(HANDOFF_ENGINE)/jps_engine.v: $(HANDOFF_ENGINE_ODB) $(HANDOFF_ENGINE_REPORT)
+	@$(call handoff_hold,jps_engine,$<)
+	@$(call handoff_from_signoff,jps_engine/layout/final.v)
 
 # Abstracts
 # The engine's is the one the cluster was built with, and both are held to
 # their routed databases.
-$(HANDOFF_CLUSTER)/jps_cluster.lef: $(HANDOFF_CLUSTER_ODB) flow/handoff/cluster_abstract.tcl flow/handoff/check_abstract.py
+$(HANDOFF_CLUSTER)/jps_cluster.lef: $(HANDOFF_CLUSTER_ODB) flow/handoff/cluster_abstract.tcl flow/handoff/check_abstract.py \
+    $(HANDOFF_CLUSTER_REPORT)
+	@$(call handoff_hold,jps_cluster,$<)
 	@$(call handoff_session,HANDOFF_ODB=$< HANDOFF_OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff/cluster_abstract.tcl)
 	@$(OPENROAD) -python -no_splash -exit flow/handoff/check_abstract.py --lef $@ --odb $< \
 	  --supply-layers M8 M9 2>&1 | grep '^check_abstract' | tee $(HANDOFF_WORK)/jps_cluster_abstract.log
 	@grep -q '^check_abstract: PASS$$' $(HANDOFF_WORK)/jps_cluster_abstract.log || { rm -f $@; exit 1; }
 
-$(HANDOFF_ENGINE)/jps_engine.lef: $(HANDOFF_ENGINE_VIEWS)/jps_engine.lef $(HANDOFF_ENGINE_ODB) flow/handoff/check_abstract.py
+$(HANDOFF_ENGINE)/jps_engine.lef: $(HANDOFF_ENGINE_VIEWS)/jps_engine.lef $(HANDOFF_ENGINE_ODB) flow/handoff/check_abstract.py \
+    $(HANDOFF_CLUSTER_REPORT) $(HANDOFF_ENGINE_REPORT)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	@$(PYTHON) flow/handoff/signoff_input.py --report $(HANDOFF_SIGNOFF)/jps_cluster/report.json $<
+	@$(call handoff_hold,jps_cluster,$<)
+	@$(call handoff_hold,jps_engine,$(HANDOFF_ENGINE_ODB))
 	cp $< $@
 	@$(MAKE) --no-print-directory handoff-check-abstract HANDOFF_ABSTRACT=$@ || { rm -f $@; exit 1; }
 
@@ -105,51 +130,51 @@ handoff-check-abstract:
 
 # Liberty
 # One corner a session. The engine's are those the cluster was built with,
-# and the cluster's link the engine view of the same corner.
-$(HANDOFF_ENGINE)/jps_engine_%.lib: $(HANDOFF_ENGINE_VIEWS)/jps_engine_%.lib
+# and the cluster's link the engine view of the same corner. Sessions read the
+# held files themselves, not their copies in the hand-off folder.
+$(HANDOFF_ENGINE)/jps_engine_%.lib: $(HANDOFF_ENGINE_VIEWS)/jps_engine_%.lib $(HANDOFF_ENGINE_ODB) constraints/jps_engine.sdc \
+    $(HANDOFF_CLUSTER_REPORT) $(HANDOFF_ENGINE_REPORT)
 	@mkdir -p $(@D)
-	@$(PYTHON) flow/handoff/signoff_input.py --report $(HANDOFF_SIGNOFF)/jps_cluster/report.json $<
+	@$(call handoff_hold,jps_cluster,$<)
+	@$(call handoff_hold,jps_engine,$(HANDOFF_ENGINE_ODB) constraints/jps_engine.sdc)
 	cp $< $@
 
 $(HANDOFF_CLUSTER)/jps_cluster_%.lib: $(HANDOFF_CLUSTER_ODB) $(HANDOFF_CLUSTER)/jps_cluster_%.spef \
-    $(HANDOFF_ENGINE)/jps_engine_%.lib constraints/jps_cluster.sdc flow/handoff/timing_view.tcl flow/handoff/session.tcl
-	@$(call handoff_session,HANDOFF_DESIGN=jps_cluster HANDOFF_CORNER=$* HANDOFF_ODB=$< HANDOFF_SPEF=$(word 2,$^) \
-	  HANDOFF_MACRO_LIBS=$(word 3,$^) HANDOFF_SDC=constraints/jps_cluster.sdc HANDOFF_VIEW=$@ \
-	  $(HANDOFF_OPENROAD) flow/handoff/timing_view.tcl)
+    $(HANDOFF_ENGINE)/jps_engine_%.lib constraints/jps_cluster.sdc flow/handoff/timing_view.tcl flow/handoff/session.tcl \
+    $(HANDOFF_CLUSTER_REPORT)
+	@$(call handoff_hold,jps_cluster,$< $(HANDOFF_ENGINE_VIEWS)/jps_engine_$*.lib constraints/jps_cluster.sdc)
+	@$(call handoff_session,HANDOFF_DESIGN=jps_cluster HANDOFF_CORNER=$* HANDOFF_ODB=$< \
+	  HANDOFF_SPEF=$(HANDOFF_CLUSTER_SIGNOFF)/parasitics/$*.spef HANDOFF_MACRO_LIBS=$(HANDOFF_ENGINE_VIEWS)/jps_engine_$*.lib \
+	  HANDOFF_SDC=constraints/jps_cluster.sdc HANDOFF_VIEW=$@ $(HANDOFF_OPENROAD) flow/handoff/timing_view.tcl)
 	@grep '^handoff: ' $(HANDOFF_WORK)/$(notdir $@).log
 
 # Parasitics
-# The sign-off run's extraction is taken when that run read this very
-# database, and the platform's rules are run where no such run exists.
-handoff_spef = mkdir -p $(@D) $(HANDOFF_WORK); \
-  if [ -f $(HANDOFF_SIGNOFF)/$(1)/parasitics/$*.spef ]; then \
-    $(PYTHON) flow/handoff/signoff_input.py --require --report $(HANDOFF_SIGNOFF)/$(1)/report.json $(2) || exit 1; \
-    cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$*.spef $@; \
-    echo "handoff: $@ from $(HANDOFF_SIGNOFF)/$(1)/parasitics"; \
-  else \
-    $(call handoff_session,HANDOFF_ODB=$(2) HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_CORNER=$* HANDOFF_OUTPUT=$@ \
-      $(HANDOFF_OPENROAD) flow/handoff/extract.tcl); \
-  fi
+# Sign-off's extraction of the listed database, or none. The hand-off has no
+# extraction of its own, because a SPEF that sign-off did not judge would go
+# out beside views that it did.
+$(HANDOFF_CLUSTER)/jps_cluster_%.spef: $(HANDOFF_CLUSTER_ODB) $(HANDOFF_CLUSTER_REPORT)
+	@$(call handoff_hold,jps_cluster,$<)
+	@$(call handoff_from_signoff,jps_cluster/parasitics/$*.spef)
 
-$(HANDOFF_CLUSTER)/jps_cluster_%.spef: $(HANDOFF_CLUSTER_ODB) flow/handoff/extract.tcl
-	@$(call handoff_spef,jps_cluster,$<)
-
-$(HANDOFF_ENGINE)/jps_engine_%.spef: $(HANDOFF_ENGINE_ODB) flow/handoff/extract.tcl
-	@$(call handoff_spef,jps_engine,$<)
+$(HANDOFF_ENGINE)/jps_engine_%.spef: $(HANDOFF_ENGINE_ODB) $(HANDOFF_ENGINE_REPORT)
+	@$(call handoff_hold,jps_engine,$<)
+	@$(call handoff_from_signoff,jps_engine/parasitics/$*.spef)
 
 # Constraints
 # Each mode is written out as sign-off reads it, on the routed tree at SS.
 $(HANDOFF_CLUSTER)/jps_cluster_%.sdc: $(HANDOFF_CLUSTER_ODB) $(HANDOFF_CLUSTER)/jps_cluster_SS.spef \
-    $(HANDOFF_ENGINE)/jps_engine_SS.lib constraints/jps_cluster.sdc flow/handoff/effective_sdc.tcl
-	@$(call handoff_session,HANDOFF_DESIGN=jps_cluster HANDOFF_MODE=$* HANDOFF_ODB=$< HANDOFF_SPEF=$(word 2,$^) \
-	  HANDOFF_MACRO_LIBS=$(word 3,$^) HANDOFF_SDC=constraints/jps_cluster.sdc HANDOFF_OUTPUT=$@ \
-	  $(HANDOFF_OPENROAD) flow/handoff/effective_sdc.tcl)
+    $(HANDOFF_ENGINE)/jps_engine_SS.lib constraints/jps_cluster.sdc flow/handoff/effective_sdc.tcl $(HANDOFF_CLUSTER_REPORT)
+	@$(call handoff_hold,jps_cluster,$< $(HANDOFF_ENGINE_VIEWS)/jps_engine_SS.lib constraints/jps_cluster.sdc)
+	@$(call handoff_session,HANDOFF_DESIGN=jps_cluster HANDOFF_MODE=$* HANDOFF_ODB=$< \
+	  HANDOFF_SPEF=$(HANDOFF_CLUSTER_SIGNOFF)/parasitics/SS.spef HANDOFF_MACRO_LIBS=$(HANDOFF_ENGINE_VIEWS)/jps_engine_SS.lib \
+	  HANDOFF_SDC=constraints/jps_cluster.sdc HANDOFF_OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff/effective_sdc.tcl)
 
 $(HANDOFF_ENGINE)/jps_engine_%.sdc: $(HANDOFF_ENGINE_ODB) $(HANDOFF_ENGINE)/jps_engine_SS.spef \
-    constraints/jps_engine.sdc flow/handoff/effective_sdc.tcl
-	@$(call handoff_session,HANDOFF_DESIGN=jps_engine HANDOFF_MODE=$* HANDOFF_ODB=$< HANDOFF_SPEF=$(word 2,$^) \
-	  HANDOFF_MACRO_LIBS='$(HANDOFF_SRAM_LIBS)' HANDOFF_SDC=constraints/jps_engine.sdc HANDOFF_OUTPUT=$@ \
-	  $(HANDOFF_OPENROAD) flow/handoff/effective_sdc.tcl)
+    constraints/jps_engine.sdc flow/handoff/effective_sdc.tcl $(HANDOFF_ENGINE_REPORT)
+	@$(call handoff_hold,jps_engine,$< constraints/jps_engine.sdc)
+	@$(call handoff_session,HANDOFF_DESIGN=jps_engine HANDOFF_MODE=$* HANDOFF_ODB=$< \
+	  HANDOFF_SPEF=$(HANDOFF_ENGINE_SIGNOFF)/parasitics/SS.spef HANDOFF_MACRO_LIBS='$(HANDOFF_SRAM_LIBS)' \
+	  HANDOFF_SDC=constraints/jps_engine.sdc HANDOFF_OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff/effective_sdc.tcl)
 
 # Engine Liberty against the routed netlist
 # One sta session a corner on the sign-off run's netlist and extraction.
