@@ -284,9 +284,11 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff`` (variable
 ``HANDOFF_OUT``), one folder for each level. It takes the final databases that
-the sign-off runs under ``build/signoff`` read, and fails when a database
-differs from the one its run recorded. The views are not kept in the
-repository.
+the sign-off runs under ``build/signoff`` read. Every file that a view is
+copied or written from must be listed, with its checksum, in its level's
+``report.json``, and that run must be a whole one (neither ``--only`` nor
+``--early``) that ended SIGNOFF PASS. Otherwise the hand-off fails, as it does
+when a report is missing. The views are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -310,11 +312,11 @@ repository.
        The cluster's link the engine's view of the same corner.
    * - Netlist
      - ``NAME.v``
-     - Verilog after routing, the engines as instances of one module.
+     - Verilog after routing as the sign-off run wrote it from the database,
+       the engines as instances of one module.
    * - SPEF
      - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
-     - The sign-off run's extraction, or the platform's rules where no run
-       exists.
+     - The sign-off run's extraction. There is no other source.
    * - SDC
      - ``NAME_func.sdc``, ``NAME_shift.sdc``
      - The committed constraints of the mode, written out as sign-off reads
@@ -333,6 +335,9 @@ Sign-off status
 ---------------
 
 The sign-off status of each level, and of the flat run across both, is kept in
-the README with the targets and measured results. Until the README reports a
-pass at every level and in the project's own checks, these views come from the
-best routed database and are not signed off.
+the README with the targets and measured results. ``make handoff`` holds the
+views to the two levels' runs only. The project's own checks, such as flat
+timing, the IR sum and the barrier count in netlist simulation, are not read by
+it, so until the README reports a pass in those too, the views are not signed
+off. A level whose run ends SIGNOFF OPEN, with its misses in the pending list,
+gets no views from ``make handoff``.

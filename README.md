@@ -81,9 +81,9 @@ layouts, whose figures are in runs/r14_budgets_and_trunk.rst. Every target
 below is met and `signoff/pending` is empty. Open (see Open items): run 10's
 clone was fast-forwarded twice during the run, so no `make signoff` of one
 unchanged commit has passed yet; no release was marked on run 10's layouts
-(`signoff run --release` and `make handoff` not run on them); the engine's
-setup (+10.2 ps) and flat hold inside an engine (+2.6 ps) are thin; the spine
-runs on M3 against the planned M5 and M7.
+(`signoff run --release` not run on them, `make handoff` passed on copies of
+them); the engine's setup (+10.2 ps) and flat hold inside an engine (+2.6 ps)
+are thin; the spine runs on M3 against the planned M5 and M7.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -183,10 +183,15 @@ signed-off databases and committed files only, and checks them. For each of
 `jps_cluster` and `jps_engine` it writes the GDS (the cluster's with the engine
 merged in), a LEF abstract, Liberty at SS, TT and FF (one corner per session,
 from constraints without a driving cell), the final netlist, SPEF for each
-corner and the SDC of each mode. Every input is held to the checksum that its
-sign-off run recorded, the abstracts are compared with the routed databases
-(pins, layers, obstructions), and the engine's Liberty with the engine's netlist
-and parasitics at its ports. The views are not committed. `make handoff` in the clone of run 8 ended `handoff: PASS`. The chip team's notes are in *Integration notes for the
+corner and the SDC of each mode. Every input must be listed, with its
+checksum, by its level's sign-off report, and that run must be a whole one
+(neither `--only` nor `--early`) that ended SIGNOFF PASS. The netlist and SPEF
+are sign-off's own export and extraction, and without them the hand-off fails.
+The abstracts are compared with the routed databases (pins, layers,
+obstructions), and the engine's Liberty with the engine's netlist and
+parasitics at its ports. The views are not committed. `make handoff` on copies
+of run 10's databases and sign-off folders ended `handoff: PASS`
+(runs/r17_handoff_provenance.rst). The chip team's notes are in *Integration notes for the
 jump-diffusion path-stepper cluster*.
 
 ## Layout of the repository
