@@ -882,7 +882,9 @@ The project's own scripts cover what the sign-off command does not measure.
      - ``flat-timing``
      - both levels' final netlists and extracted parasitics linked in one
        session a corner and mode, overall, by path group, at the abutment
-       jumpers and against the partition budgets of every placement
+       jumpers and against the partition budgets of every placement; the
+       boundary groups against the engine views, and the edges at the engine
+       bus inputs
    * - Exceptions
      - ``check-exceptions``
      - the endpoints that each path exception of the top covers, and no path
@@ -946,3 +948,24 @@ constraints are read with the clock tree built, and their port delays count
 from the reference registers that the top's own sign-off run chose. The SRAMs keep
 their 10% derate. The abutment jumpers are the top nets that join one
 engine's pins straight to another's.
+
+The top's own sign-off times the engines through their views, so flat timing
+also checks that the views do not flatter the boundary. Beside each flat
+session a second ``sta`` session times the same top netlist and SPEF with the
+engines as the view libraries that the top's sign-off reads
+(``FLAT_VIEWS_DIR``, by default the build's own), under the top's constraints
+as they stand, the views' early derate included. Its worst setup and hold
+slack from the top's registers into the engines, from the engines to the
+top's registers and from engine to engine are set beside the flat figures of
+the same groups. A view may show at most 5 ps more slack than flat timing in
+any of these groups; more fails the run, because the top's sign-off would
+pass paths that flat timing does not.
+
+The flat session also measures the edge at every ``bc_in`` and ``res_in``
+pin of every engine, as the larger of the rise and fall transition at the
+engine's own cells that load the pin. The timer keeps no slew at a
+hierarchical pin, so the edge includes the engine's wire up to its first
+cells. The summary gives the worst edge per bus and per row (engine index
+mod 4, row 0 next to the strip) at each corner, beside the edge that the
+views session sees at the same pin. It is judged only when
+``FLAT_INPUT_EDGE_LIMIT`` (ps) is set.

@@ -31,34 +31,10 @@ file mkdir $out_dir
 set tag ${corner}_$mode
 
 # Port reference of the top's own run
-# The top's constraints count the port budgets from one register per clock,
-# which its own sign-off run chose and wrote into its effective SDC.
-set reference_dir [setting FLAT_PORT_REFERENCE_DIR]
-set reference_sdc $reference_dir/$mode/$corner/effective.sdc
-if {![file isfile $reference_sdc]} {
-  set reference_sdc [input_file $reference_dir/$mode/effective.sdc]
-}
-set reference_file [open $reference_sdc]
-set reference_text [read $reference_file]
-close $reference_file
-set reference_pins [dict create]
-foreach line [split $reference_text "\n"] {
-  if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
-    dict set reference_pins $clock $pin 1
-  }
-}
-set ::port_reference [dict create]
-foreach clock {clk ring_clk} {
-  if {![dict exists $reference_pins $clock]} {
-    puts "flat_timing: FAIL, no reference pin for $clock in $reference_sdc"
-    exit 1
-  }
-  set pins [dict keys [dict get $reference_pins $clock]]
-  if {[llength $pins] != 1} {
-    puts "flat_timing: FAIL, $clock has [llength $pins] reference pins in $reference_sdc: $pins"
-    exit 1
-  }
-  dict set ::port_reference $clock [lindex $pins 0]
+source [file join [file dirname [info script]] port_reference.tcl]
+if {[catch {port_reference [setting FLAT_PORT_REFERENCE_DIR] $mode $corner} ::port_reference]} {
+  puts "flat_timing: FAIL, $::port_reference"
+  exit 1
 }
 
 # Reference pin and design points of the engine
@@ -392,6 +368,75 @@ foreach path_delay {max min} {
   dict set groups to_ports_$kind [worst $path_delay -to $top_outputs]
 }
 
+# Edges at the engine bus inputs
+# A hierarchical pin has no slew of its own (the timer gives -INF there), so
+# each bc_in and res_in pin is measured at the engine's own cells that load
+# it, at the end of the engine's part of the wire, with both files' couplings
+# grounded. Row 0 is nearest the strip, g_engine[0..3] the west column.
+proc load_edge {pin owner} {
+  set edge ""
+  set edge_load -
+  set cells 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {![$other is_leaf] || ![$other is_load] || [string first $owner/ [get_full_name $other]] != 0} {
+      continue
+    }
+    incr cells
+    if {[sta::pin_sim_logic_value $other] in {0 1}} {
+      continue
+    }
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $other $property]
+      if {![string is double -strict $slew] || abs($slew) > 1e9} {
+        return [list none [get_full_name $other]]
+      }
+      if {$edge eq "" || $slew > $edge} {
+        set edge $slew
+        set edge_load [get_full_name $other]
+      }
+    }
+  }
+  $connected finish
+  if {$cells == 0} {
+    return [list unloaded -]
+  }
+  if {$edge eq ""} {
+    return [list const -]
+  }
+  return [list $edge $edge_load]
+}
+
+set edges [open $out_dir/edges_$tag.txt w]
+puts $edges [format "%-20s %3s %4s %5s %-22s %9s %s" engine row side group pin edge load]
+set edge_count 0
+foreach engine $engine_cells {
+  set owner [get_full_name $engine]
+  if {![regexp {g_engine\[(\d+)\]} $owner -> index]} {
+    puts "flat_timing: FAIL, no engine index in $owner"
+    exit 1
+  }
+  set row [expr {$index % 4}]
+  set side [expr {$index < 4 ? "west" : "east"}]
+  foreach pin [get_pins -of_objects $engine] {
+    set port [lindex [split [get_full_name $pin] /] end]
+    if {![regexp {^(bc|res)_in_} $port -> group] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    lassign [load_edge $pin $owner] edge edge_load
+    if {$edge in {none unloaded}} {
+      puts "flat_timing: FAIL, no edge at $owner/$port ($edge at $edge_load)"
+      exit 1
+    }
+    set shown [expr {$edge eq "const" ? "const" : [format %.1f $edge]}]
+    puts $edges [format "%-20s %3d %4s %5s %-22s %9s %s" $owner $row $side $group $port $shown $edge_load]
+    incr edge_count
+  }
+}
+close $edges
+puts "flat_timing: $edge_count engine bus input edges in $out_dir/edges_$tag.txt"
+
 # Results
 set results [open $out_dir/$tag.result w]
 puts $results "corner $corner"
@@ -402,6 +447,7 @@ puts $results "engines [llength $engine_names]"
 puts $results "jumpers $jumper_count"
 puts $results "unannotated $unannotated"
 puts $results "partially_annotated $partial"
+puts $results "input_edges $edge_count"
 puts $results "reference_clk [dict get $::port_reference clk]"
 puts $results "reference_ring_clk [dict get $::port_reference ring_clk]"
 puts $results "setup [worst max]"
@@ -593,6 +639,17 @@ dict for {group entry} $lowest {
 }
 foreach register $reference_registers {
   report_checks -path_delay min -from $register -format full_clock_expanded -digits 1 >> $budget_report
+}
+# The worst path of each boundary group, to set beside the views session's
+set boundary_report $out_dir/${tag}_boundary.rpt
+file delete $boundary_report
+foreach path_delay {max min} {
+  report_checks -path_delay $path_delay -from $top_registers -through $engine_inputs -format full_clock_expanded \
+    -digits 1 >> $boundary_report
+  report_checks -path_delay $path_delay -from $all_engine_registers -through $engine_inputs \
+    -format full_clock_expanded -digits 1 >> $boundary_report
+  report_checks -path_delay $path_delay -through $engine_outputs -to $top_registers -format full_clock_expanded \
+    -digits 1 >> $boundary_report
 }
 check_setup -verbose > $out_dir/$tag.check_setup
 puts "flat_timing: wrote $out_dir/$tag.result and $out_dir/budgets_$tag.txt"

@@ -119,17 +119,23 @@ FLAT_PORT_REFERENCE_DIR ?= $(SIGNOFF_OUT)/jps_cluster/timing
 FLAT_ENGINE_TIMING_DIR ?= $(SIGNOFF_OUT)/jps_engine/timing
 # FLAT_NO_SPEF=1 is a dry run on netlists without parasitics, never judged
 FLAT_NO_SPEF ?=
+# The engine views that the top's own sign-off reads, for the boundary groups
+# timed against them
+FLAT_VIEWS_DIR ?= build/jps_engine/views
+# Edge limit at the engine bus inputs in ps, empty to report only
+FLAT_INPUT_EDGE_LIMIT ?=
 
 FLAT_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-session-$(corner)-$(mode)))
+FLAT_VIEW_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-views-$(corner)-$(mode)))
 
-.PHONY: $(FLAT_SESSIONS)
+.PHONY: $(FLAT_SESSIONS) $(FLAT_VIEW_SESSIONS)
 
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
-	@rm -f $(FLAT_OUT)/*.result $(FLAT_OUT)/budgets_*.txt $(FLAT_OUT)/budget_pins_*.txt
-	@$(MAKE) --no-print-directory -j$(CHECKS_JOBS) $(FLAT_SESSIONS)
+	@rm -f $(FLAT_OUT)/*.result $(FLAT_OUT)/budgets_*.txt $(FLAT_OUT)/budget_pins_*.txt $(FLAT_OUT)/edges_*.txt
+	@$(MAKE) --no-print-directory -j$(CHECKS_JOBS) $(FLAT_SESSIONS) $(FLAT_VIEW_SESSIONS)
 	@$(PYTHON) flow/checks/flat_summary.py --dir $(FLAT_OUT) --corners $(FLAT_CORNERS) --modes $(FLAT_MODES) \
-	  --summary $(FLAT_OUT)/summary.txt
+	  --edge-limit "$(FLAT_INPUT_EDGE_LIMIT)" --summary $(FLAT_OUT)/summary.txt
 
 # The engine's parasitics are read through a copy with its coupling
 # capacitances grounded on their own nets: read with -path, the timer drops the
@@ -150,6 +156,17 @@ $(FLAT_SESSIONS): flat-session-%:
 	    sta -no_splash -exit flow/checks/flat_timing.tcl' > $(FLAT_OUT)/$*.log 2>&1; \
 	  echo "flat_timing: session $$corner $$mode exit $$?, log $(FLAT_OUT)/$*.log"; \
 	  grep -h '^flat_timing: FAIL' $(FLAT_OUT)/$*.log || true
+
+# The same top, its netlist and parasitics, with the engines as the views
+# that its own sign-off reads, for the boundary groups
+$(FLAT_VIEW_SESSIONS): flat-views-%:
+	@corner=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); \
+	  FLAT_CORNER=$$corner SIGNOFF_MODE=$$mode FLAT_OUT=$(FLAT_OUT) FLAT_SDC=constraints/jps_cluster.sdc \
+	  FLAT_TOP_V=$(FLAT_TOP_V) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/$$corner.spef FLAT_VIEWS_DIR=$(FLAT_VIEWS_DIR) \
+	  FLAT_PORT_REFERENCE_DIR=$(FLAT_PORT_REFERENCE_DIR) FLAT_NO_SPEF=$(FLAT_NO_SPEF) \
+	  sta -no_splash -exit flow/checks/view_boundary.tcl > $(FLAT_OUT)/views-$*.log 2>&1; \
+	  echo "flat_timing: views session $$corner $$mode exit $$?, log $(FLAT_OUT)/views-$*.log"; \
+	  grep -h '^view_boundary: FAIL' $(FLAT_OUT)/views-$*.log || true
 
 # Path exceptions of the top, the endpoints each covers and no same-clock path
 # among them, on the top's signed-off netlist
