@@ -108,6 +108,8 @@ runs on M3 against the planned M5 and M7.
 | Engine clock pins | within 10 ps | 1.7 ps at SS, 1.7 ps at TT, 1.8 ps at FF, late arrivals (`check-clock-skew`) |
 | Flat timing across both levels | no negative slack, budgets held | every path met: setup +62.1 ps at SS, hold +2.6 ps at FF (inside an engine), jumpers hold +49.9 ps or more; 257,047 nets with parasitics and none without; 4,319 boundary nets' wire capacitance equal to the two files' sum; every partition budget point held at every placement (tightest `res_out` at FF, 4.2 ps over its 40 ps point) |
 | Engine views against flat timing | views no more optimistic | early derate 0.89 against 0.8978 allowed at SS (`check-view-derate`, run on run 10's engine after the run; not a step of `make signoff`) |
+| Boundary groups, views against flat | views at most 5 ps more slack than flat in any boundary group | **fail** on run 10's databases (`flat-timing` of d46d2ab, after the run): hold top to engine +36.0 ps more with the views at SS, +18.1 ps at FF; engine to engine hold +30.3 ps, setup +14.9 ps at SS (runs/r19_flat_boundary.rst) |
+| Edges at the engine bus inputs | (reported) | `bc_in` row 0 322.5 ps at SS and 262.5 ps at FF, rows 1 to 3 129.6 ps at SS; `res_in` 219.4 ps at SS (at the engine's own input cells, run 10) |
 | Scan shift through every chain | all chains | engine 4 of 4; cluster 36 of 36 (`scan-shift-cluster`) |
 | Four-state reset simulation | no unknown control output | pass on the top's final netlist (`reset-xcheck-netlist`) |
 | Barrier round trip, netlist simulation | at most 7 cycles | 4 cycles at every engine (`barrier-trip`) |
@@ -118,8 +120,8 @@ paths and power through them are estimates, as are the power figures, which use
 
 ## Open items
 
-`signoff/pending` holds no row of the project's own. Weaknesses and
-deviations that are written down:
+`signoff/pending` holds one row of the project's own, `flat_views` (below).
+Weaknesses and deviations that are written down:
 
 - Run 10, the clean-checkout run that passed every step, was fast-forwarded
   twice while it ran (see Status): to the top's new ECO round-two script
@@ -137,13 +139,22 @@ deviations that are written down:
   also compares each such net's wire capacitance with the sum of its parts in
   the two files and fails on a difference (on run 9's layouts at SS: 4,317
   nets, none differ; with the engine's file read as before, 1,426 differ).
-- Not judged by any check (found by probes): the broadcast inputs of row 0
-  reach the engines with 100 to 211 ps edges (trial v7, SS), while the engine
-  views' setup and hold checks are scalars taken with a sharp edge; flat
-  timing sees those paths and meets them (those edges were measured without
-  the engine's couplings on the nets, so they are low, and were not
-  measured again). The same nets lie close to the slew limit, which the
-  top's second ECO round now holds.
+- Flat timing now also times the top against the engine views that its own
+  sign-off reads and fails when a view shows more than 5 ps more slack than
+  flat timing in a boundary group (top to engine, engine to top and engine
+  to engine, for setup and hold). On run 10's databases the views are optimistic
+  in hold at every corner and in engine-to-engine setup, by up to 36.0 ps
+  (SS, the same path in both sessions), so `flat-timing` as it now stands
+  fails there; it is listed in `signoff/pending`. The views carry no
+  on-chip variation, which accounts for about half of that path's gap
+  (runs/r19_flat_boundary.rst).
+- The edges at the engine bus inputs are reported by flat timing and not
+  judged (`FLAT_INPUT_EDGE_LIMIT` unset). On run 10 the east column's
+  broadcast inputs of row 0 reach the engine's first cells with a 322.5 ps
+  edge at SS, above the kit's default transition limit of 320 ps. The top's
+  own sign-off sees 319.6 ps at the same pin, and the engine's own sign-off
+  assumes a buffer-driven edge there. The views' setup and hold checks are
+  scalars taken with a sharp edge.
 - The design document planned the spine runs on M5 and M7 and the strip's
   result runs on M4 and M6; the flow sets no layers for them, and the spine
   runs 90% on M3. The bus plan check holds the top's range only.
