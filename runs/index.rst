@@ -67,4 +67,5 @@ run 10, top               2ca2f7d   sign-off (PASS)    +66.2   0.0    +4.7   0  
 run 10, flat              2ca2f7d   flat timing        +62.1   0.0    +2.6   n/a       n/a    n/a               r16_clean_run_10.rst
 hand-off, scratch report  63df792   hand-off (FAIL)    n/a     n/a    n/a    n/a       n/a    n/a               r17_handoff_provenance.rst
 hand-off, run 10 copies   63df792   hand-off (PASS)    n/a     n/a    n/a    n/a       n/a    222.5 x 445.0 um  r17_handoff_provenance.rst
+run 10, flat vs views     d46d2ab   flat (views FAIL)  +62.1   0.0    +2.6   n/a       n/a    n/a               r19_flat_boundary.rst
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================
