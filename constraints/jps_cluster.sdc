@@ -92,12 +92,15 @@ if {[llength $typical_only]} {
   set_timing_derate -late 1.10 -cell_delay $typical_only
 }
 
-# An engine view holds one clock-to-output arc per edge, from the late paths,
-# so the top's early derate alone leaves the engine outputs up to 23.5 ps
-# later than flat timing finds them (5.7% of the arc at SS, 5.3% at TT and 5.0%
-# at FF, on the routed engine without derates). The views' cells therefore take
-# an early derate of 0.89, which covers the worst arc at every corner. Flat
-# timing links the engine netlists and loads no such cell.
+# The engine views carry the engine's own derates. A check arc holds them as
+# measured, and a delay arc holds the derated late arrival divided by the late
+# cell derate above, which the global derate then gives back. A view has one
+# delay arc per edge, so its early arrivals come from an early derate on the
+# view cells. Each view's comment gives the largest one that keeps every
+# early arrival at or before the engine's own (0.8943 at SS, 0.8968 at TT and
+# 0.9027 at FF on run 10's engine), and 0.89 covers all three. This is the
+# only derate that the view cells take beyond the global one; make
+# check-views times the rule against the engine netlist at every corner.
 set engine_views [get_lib_cells -quiet */jps_engine]
 if {[llength $engine_views]} {
   set_timing_derate -early 0.89 -cell_delay $engine_views

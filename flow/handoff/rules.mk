@@ -139,13 +139,30 @@ $(HANDOFF_ENGINE)/jps_engine_%.lib: $(HANDOFF_ENGINE_VIEWS)/jps_engine_%.lib $(H
 	@$(call handoff_hold,jps_engine,$(HANDOFF_ENGINE_ODB) constraints/jps_engine.sdc)
 	cp $< $@
 
+# The cluster's view is measured as the engine's: the model's pins first, then
+# the outputs in a session per load, then the checks and the view
+# (flow/handoff/timing_view.tcl, flow/views/port_view.tcl). Its data inputs are
+# limited to 80 ps, the last point of its check tables.
+HANDOFF_INPUT_MAX_TRANSITION = 80
+HANDOFF_VIEW_LOADS = 1.44 2.88 5.76 11.52 23.04 46.08 92.16
+cluster_view_env = HANDOFF_DESIGN=jps_cluster HANDOFF_CORNER=$* HANDOFF_ODB=$< \
+  HANDOFF_SPEF=$(HANDOFF_CLUSTER_SIGNOFF)/parasitics/$*.spef HANDOFF_MACRO_LIBS=$(HANDOFF_ENGINE_VIEWS)/jps_engine_$*.lib \
+  HANDOFF_SDC=constraints/jps_cluster.sdc HANDOFF_VIEW=$@ HANDOFF_VIEW_LOADS='$(HANDOFF_VIEW_LOADS)' \
+  HANDOFF_MODEL=$(HANDOFF_WORK)/jps_cluster_$*/model.lib HANDOFF_INPUT_MAX_TRANSITION=$(HANDOFF_INPUT_MAX_TRANSITION)
+cluster_view_phase = $(HANDOFF_ENV) $(cluster_view_env) $(1) $(HANDOFF_OPENROAD) flow/handoff/timing_view.tcl \
+  > $(HANDOFF_WORK)/jps_cluster_$*_$(2).log 2>&1 \
+  || { tail -n 15 $(HANDOFF_WORK)/jps_cluster_$*_$(2).log; echo "handoff: FAIL, $@, see $(HANDOFF_WORK)/jps_cluster_$*_$(2).log"; exit 1; }
+
 $(HANDOFF_CLUSTER)/jps_cluster_%.lib: $(HANDOFF_CLUSTER_ODB) $(HANDOFF_CLUSTER)/jps_cluster_%.spef \
     $(HANDOFF_ENGINE)/jps_engine_%.lib constraints/jps_cluster.sdc flow/handoff/timing_view.tcl flow/handoff/session.tcl \
-    $(HANDOFF_CLUSTER_REPORT)
+    flow/views/port_view.tcl $(HANDOFF_CLUSTER_REPORT)
 	@$(call handoff_hold,jps_cluster,$< $(HANDOFF_ENGINE_VIEWS)/jps_engine_$*.lib constraints/jps_cluster.sdc)
-	@$(call handoff_session,HANDOFF_DESIGN=jps_cluster HANDOFF_CORNER=$* HANDOFF_ODB=$< \
-	  HANDOFF_SPEF=$(HANDOFF_CLUSTER_SIGNOFF)/parasitics/$*.spef HANDOFF_MACRO_LIBS=$(HANDOFF_ENGINE_VIEWS)/jps_engine_$*.lib \
-	  HANDOFF_SDC=constraints/jps_cluster.sdc HANDOFF_VIEW=$@ $(HANDOFF_OPENROAD) flow/handoff/timing_view.tcl)
+	@mkdir -p $(@D) $(HANDOFF_WORK)/jps_cluster_$*
+	@$(call cluster_view_phase,HANDOFF_VIEW_PHASE=model,model)
+	@for load in $(HANDOFF_VIEW_LOADS); do \
+	  $(call cluster_view_phase,HANDOFF_VIEW_PHASE=load HANDOFF_VIEW_LOAD=$$load,load_$$load); \
+	done
+	@$(call handoff_session,$(cluster_view_env) HANDOFF_VIEW_PHASE=view $(HANDOFF_OPENROAD) flow/handoff/timing_view.tcl)
 	@grep '^handoff: ' $(HANDOFF_WORK)/$(notdir $@).log
 
 # Parasitics
@@ -176,24 +193,12 @@ $(HANDOFF_ENGINE)/jps_engine_%.sdc: $(HANDOFF_ENGINE_ODB) $(HANDOFF_ENGINE)/jps_
 	  HANDOFF_SPEF=$(HANDOFF_ENGINE_SIGNOFF)/parasitics/SS.spef HANDOFF_MACRO_LIBS='$(HANDOFF_SRAM_LIBS)' \
 	  HANDOFF_SDC=constraints/jps_engine.sdc HANDOFF_OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff/effective_sdc.tcl)
 
-# Engine Liberty against the routed netlist
-# One sta session a corner on the sign-off run's netlist and extraction.
-HANDOFF_CHECK_NETLIST ?= $(HANDOFF_SIGNOFF)/jps_engine/layout/final.v
-HANDOFF_CHECK_SPEF    ?= $(HANDOFF_SIGNOFF)/jps_engine/parasitics
-HANDOFF_CHECK_VIEWS   ?= $(HANDOFF_ENGINE_VIEWS)
-HANDOFF_PORT_TABLES    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/engine_ports_$(corner).txt)
-
+# Views against the routed netlists
+# Both levels' views, as handed off, at every corner and mode
+# (flow/views/view_check.tcl, flow/views/rules.mk).
 handoff-check-liberty:
-	@rm -f $(HANDOFF_PORT_TABLES)
-	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(HANDOFF_PORT_TABLES)
-	@failed=0; for corner in $(HANDOFF_CORNERS); do \
-	  $(PYTHON) flow/handoff/liberty_compare.py --corner $$corner --view $(HANDOFF_CHECK_VIEWS)/jps_engine_$$corner.lib \
-	    --measured $(HANDOFF_WORK)/engine_ports_$$corner.txt || failed=1; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "liberty_compare: FAIL"; exit 1; fi; echo "liberty_compare: PASS"
-
-$(HANDOFF_WORK)/engine_ports_%.txt: $(HANDOFF_CHECK_NETLIST) $(HANDOFF_CHECK_SPEF)/%.spef constraints/jps_engine.sdc \
-    flow/handoff/engine_ports.tcl flow/handoff/session.tcl
-	@$(call handoff_session,HANDOFF_CORNER=$* HANDOFF_NETLIST=$< HANDOFF_SPEF=$(word 2,$^) \
-	  HANDOFF_MACRO_LIBS='$(HANDOFF_SRAM_LIBS)' HANDOFF_SDC=constraints/jps_engine.sdc HANDOFF_OUTPUT=$@ \
-	  sta -threads $(HANDOFF_THREADS) -no_splash -exit flow/handoff/engine_ports.tcl)
+	@$(MAKE) --no-print-directory check-views VIEW_CHECK_SIGNOFF=$(abspath $(HANDOFF_SIGNOFF)) \
+	  VIEW_CHECK_VIEWS=$(abspath $(HANDOFF_ENGINE)) VIEW_CHECK_OUT=$(abspath $(HANDOFF_WORK))/view_check
+	@$(MAKE) --no-print-directory check-views-cluster VIEW_CHECK_SIGNOFF=$(abspath $(HANDOFF_SIGNOFF)) \
+	  VIEW_CHECK_VIEWS=$(abspath $(HANDOFF_ENGINE)) VIEW_CHECK_CLUSTER_VIEWS=$(abspath $(HANDOFF_CLUSTER)) \
+	  VIEW_CHECK_OUT=$(abspath $(HANDOFF_WORK))/view_check

@@ -38,9 +38,92 @@ set_propagated_clock [all_clocks]
 # belongs in the model.
 set_clock_latency -source 0 [all_clocks]
 
-foreach clock [all_clocks] {
-  puts [format "handoff: %s %s mean arrival of %s at its registers %.1f ps" \
-    $design $corner [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+set work [setting HANDOFF_WORK]/${design}_$corner
+file mkdir $work
+source $::env(PROJECT_DIR)/flow/views/port_view.tcl
+set clock_slews {5 20 40 80 160}
+set loads [setting HANDOFF_VIEW_LOADS]
+set phase [setting HANDOFF_VIEW_PHASE]
+
+# The view carries the scan and test inputs' checks for shift as well.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# The model's pins and buses, written first
+if {$phase eq "model"} {
+  foreach clock [all_clocks] {
+    puts [format "handoff: %s %s mean arrival of %s at its registers %.1f ps" \
+      $design $corner [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+  }
+  write_timing_model -library_name ${design}_$corner $work/model.lib
+  exit 0
 }
-write_timing_model -library_name ${design}_$corner $view
+
+# Each data port against the clocks of its delays in the constraints.
+# write_timing_model gives no arc to outputs that the engines' views launch,
+# so the model alone does not name every timed port.
+set clock_of [dict create]
+set effective $work/effective.sdc
+write_sdc -no_timestamp $effective
+set file [open $effective]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*\[get_ports \{([^\}]+)\}\]$} $line -> side clock name]} {
+    if {![dict exists $clock_of $name]} {
+      dict set clock_of $name {}
+    }
+    if {$clock ni [dict get $clock_of $name]} {
+      dict lappend clock_of $name $clock
+    }
+  }
+}
+close $file
+set clock_order {}
+foreach clock [all_clocks] {
+  lappend clock_order [get_name $clock]
+  dict unset clock_of [get_name $clock]
+}
+dict for {pin clocks} $clock_of {
+  dict set clock_of $pin [lsort -command [list apply {{order a b} {expr {[lsearch $order $a] - [lsearch $order $b]}}} $clock_order] $clocks]
+}
+if {![dict size $clock_of]} {
+  puts "handoff: FAIL, no port delay in $effective"
+  exit 1
+}
+
+# Outputs at one load, in a session of their own
+if {$phase eq "load"} {
+  set load [setting HANDOFF_VIEW_LOAD]
+  set file [open $work/load_$load.txt w]
+  puts $file [port_view_measure_outputs $clock_of $clock_slews $load]
+  close $file
+  puts "handoff: $design $corner outputs at $load fF"
+  exit 0
+}
+
+# Checks, then the view
+set limit [setting HANDOFF_INPUT_MAX_TRANSITION]
+set limits [dict create]
+foreach port [all_inputs -no_clocks] {
+  dict set limits [get_name $port] $limit
+}
+set data_slews [lsort -real -unique [list 5 20 40 $limit]]
+set measured [port_view_measure_inputs $clock_of $clock_slews $data_slews]
+set load_files {}
+foreach load $loads {
+  lappend load_files $work/load_$load.txt
+}
+foreach path $load_files {
+  if {![file isfile $path]} {
+    puts "handoff: FAIL, no output table $path"
+    exit 1
+  }
+}
+set measured [dict merge $measured [port_view_merge_outputs $load_files]]
+if {![regexp -line {^set_timing_derate -late (\S+) -cell_delay$} [join $kept "\n"] -> late_derate]} {
+  puts "handoff: FAIL, no global late cell derate in $::env(HANDOFF_SDC)"
+  exit 1
+}
+lassign [port_view_write [input_files HANDOFF_MODEL] $view $clock_of $measured $clock_slews $data_slews $loads \
+  $limits $late_derate] ratio ratio_at timed
+puts [format "handoff: %s %s, %d ports with measured arcs, largest early derate that covers every output %.4f (%s)" \
+  $design $corner $timed $ratio $ratio_at]
 puts "handoff: wrote $view"

@@ -49,7 +49,7 @@ set_clock_latency -source 0 [all_clocks]
 
 set tag $::env(ENGINE_VIEW_CORNER)
 source $::env(PROJECT_DIR)/flow/views/port_view.tcl
-set clock_slews {5 20 40 80}
+set clock_slews {5 20 40 80 160}
 set loads $::env(ENGINE_VIEW_LOADS)
 
 # Each data port that reaches a cell, against clk. The view carries the scan

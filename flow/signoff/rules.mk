@@ -24,7 +24,7 @@ signoff:
 SIGNOFF_STEP_NAMES = engine-final engine-views cluster-final \
   signoff-jps_engine signoff-jps_cluster signoff-jps_cluster_saturate flat-timing \
   check-utilization check-vt-share check-channels check-ir-sum check-bus-plan check-clock-skew check-exceptions check-views \
-  scan-shift-engine scan-shift-cluster reset-xcheck-netlist barrier-trip
+  scan-shift-engine scan-shift-cluster reset-xcheck-netlist barrier-trip handoff
 
 signoff-steps: $(addprefix $(DONE)/,$(SIGNOFF_STEP_NAMES))
 
@@ -74,6 +74,12 @@ $(DONE)/check-exceptions: $(DONE)/signoff-jps_cluster
 
 $(DONE)/check-views: $(DONE)/signoff-jps_engine $(DONE)/engine-views
 	@$(STEP) check-views "engine-final engine-views" $(MAKE) -j1 --no-print-directory check-views VIEW_CHECK_SIGNOFF=$(CURDIR)/$(SIGNOFF_RUNS)
+	@touch $@
+
+# The hand-off views of both levels, held to the two sign-off runs and timed
+# against their netlists
+$(DONE)/handoff: $(DONE)/signoff-jps_engine $(DONE)/signoff-jps_cluster $(DONE)/check-views
+	@$(STEP) handoff "engine-final cluster-final" $(MAKE) -j1 --no-print-directory handoff HANDOFF_SIGNOFF=$(SIGNOFF_RUNS)
 	@touch $@
 
 $(DONE)/check-utilization: $(DONE)/engine-final

@@ -29,15 +29,18 @@ proc port_view_slack {port property} {
 }
 
 # Measurement
-# clock_of: each data port's clock. Every port gets a delay of 0 from its
+# clock_of: each data port's clocks, those of its delays in the constraints.
+# A port with several gets one arc set, against the first, whose slack
+# covers its paths to the registers of every clock. Every port gets a delay of 0 from its
 # clock's edge at the clock pin, and the uncertainty is set aside, so that a
 # setup check is the period less the slack, a hold check the negated hold
 # slack, and an output's late arrival the period less its slack. Every clock
 # pin gets the same transition at each point.
 proc port_view_setup {clock_of} {
   set period [dict create]
-  dict for {name clock} $clock_of {
+  dict for {name clocks} $clock_of {
     set port [get_ports $name]
+    set clock [lindex $clocks 0]
     dict set period $name [get_property [get_clocks $clock] period]
     if {[get_property $port direction] eq "input"} {
       set_input_delay 0 -clock $clock $port
@@ -65,7 +68,7 @@ proc port_view_ports {clock_of direction} {
 proc port_view_measure_inputs {clock_of clock_slews data_slews} {
   set period [port_view_setup $clock_of]
   set inputs [port_view_ports $clock_of input]
-  set clock_ports [get_ports [lsort -unique [dict values $clock_of]]]
+  set clock_ports [get_ports [lsort -unique [concat {*}[dict values $clock_of]]]]
   set table [dict create]
   foreach clock_slew $clock_slews {
     set_input_transition $clock_slew $clock_ports
@@ -93,7 +96,7 @@ proc port_view_measure_inputs {clock_of clock_slews data_slews} {
 proc port_view_measure_outputs {clock_of clock_slews load} {
   set period [port_view_setup $clock_of]
   set outputs [port_view_ports $clock_of output]
-  set clock_ports [get_ports [lsort -unique [dict values $clock_of]]]
+  set clock_ports [get_ports [lsort -unique [concat {*}[dict values $clock_of]]]]
   set_load $load $outputs
   set table [dict create]
   foreach clock_slew $clock_slews {
@@ -191,6 +194,7 @@ proc port_view_write {base output clock_of measured clock_slews data_slews loads
   set skip_depth -1
   set base_arcs [dict create]
   set written [dict create]
+  set clock_pins [lsort -unique [concat {*}[dict values $clock_of]]]
   set smallest_ratio 1e9
   set smallest_at ""
   foreach line $lines {
@@ -203,10 +207,6 @@ proc port_view_write {base output clock_of measured clock_slews data_slews loads
 
     # Arcs of write_timing_model are dropped
     if {$skip_depth >= 0} {
-      if {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]
-          && (![dict exists $clock_of $pin] || $related ne [dict get $clock_of $pin])} {
-        port_view_fail "$pin has an arc from $related, which is not the clock it is characterised against"
-      }
       if {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
         dict lappend base_arcs $pin $type
       }
@@ -216,7 +216,15 @@ proc port_view_write {base output clock_of measured clock_slews data_slews loads
       }
       continue
     }
-    if {[dict exists $clock_of $pin] && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+    if {$pin ne "" && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+      if {![dict exists $clock_of $pin]} {
+        if {[lsearch -exact $clock_pins $pin] >= 0} {
+          lappend result $line
+          incr depth [expr {$opens - $closes}]
+          continue
+        }
+        port_view_fail "$pin has an arc in $base but no clock to be measured against"
+      }
       set skip_depth $depth
       incr depth [expr {$opens - $closes}]
       continue
@@ -252,7 +260,7 @@ proc port_view_write {base output clock_of measured clock_slews data_slews loads
     if {$pin ne "" && $depth == $pin_depth} {
       # Closing brace of the pin: its measured arcs go in ahead of it
       if {[dict exists $clock_of $pin]} {
-        set clock [dict get $clock_of $pin]
+        set clock [lindex [dict get $clock_of $pin] 0]
         set inner "${pin_indent}    "
         foreach {type prefix} {setup_rising setup hold_rising hold} {
           if {![dict exists $measured [list $pin ${prefix}_rise]]} {
@@ -319,14 +327,23 @@ proc port_view_write {base output clock_of measured clock_slews data_slews loads
       port_view_fail "$name has arcs {[lsort -unique $types]} from write_timing_model and {$have} measured"
     }
   }
+  set added 0
   dict for {name types} $written {
     if {![dict exists $base_arcs $name]} {
-      port_view_fail "$name is timed here but has no arc from write_timing_model"
+      incr added
     }
   }
 
+  # The early derate that the view needs on its cell goes into the
+  # library's comment, where the level above and the check read it.
+  set text [join $result "\n"]
+  set note [format "delay arcs are late arrivals over a late cell derate of %s; early arrivals need an early cell derate of at most %.4f on this cell" \
+    $late_derate [expr {floor($smallest_ratio * 10000) / 10000.0}]]
+  if {![regsub {comment\s*:\s*"[^"]*"\s*;} $text "comment : \"$note\";" text]} {
+    port_view_fail "no library comment in $base"
+  }
   set file [open $output w]
-  puts -nonewline $file [join $result "\n"]
+  puts -nonewline $file $text
   close $file
-  return [list $smallest_ratio $smallest_at [dict size $written]]
+  return [list $smallest_ratio $smallest_at [dict size $written] $added]
 }

@@ -55,8 +55,10 @@ VIEW_CHECK_OUT       ?= $(CURDIR)/build/checks/view_check
 VIEW_CHECK_CORNERS   ?= SS TT FF
 VIEW_CHECK_MODES     ?= func shift
 VIEW_CHECK_TOLERANCE ?= 1.0
-# Between the views' table points, near the top's clock edge at the engines
-VIEW_CHECK_CLOCK_EDGE ?= 30
+# Clock edges at the pin, between the views' table points: the edge of a
+# clock pin driven close by, and the top's edge at the engines' clock pins
+# (up to 100 ps at SS)
+VIEW_CHECK_CLOCK_EDGES ?= 30 100
 VIEW_CHECK_JOBS      ?= 3
 VIEW_CHECK_SIGNOFF   ?= $(CURDIR)/build/signoff
 VIEW_CHECK_VIEWS     ?= $(ENGINE_VIEWS_DIR)
@@ -71,7 +73,7 @@ check-views:
 	@rm -rf $(VIEW_CHECK_OUT)
 	@mkdir -p $(VIEW_CHECK_OUT)
 	@$(MAKE) --no-print-directory -j$(VIEW_CHECK_JOBS) $(VIEW_CHECK_SESSIONS); \
-	  grep -h '^view_check: ' $(VIEW_CHECK_OUT)/*_view.log | grep -v 'derate lines'; \
+	  grep -h '^view_check: ' $(VIEW_CHECK_OUT)/*_view.log; \
 	  passed=$$(grep -l '^view_check: PASS' $(VIEW_CHECK_OUT)/*_view.log 2>/dev/null | wc -l); \
 	  expected=$$(echo $(VIEW_CHECK_SESSIONS) | wc -w); \
 	  if [ $$passed -ne $$expected ]; then echo "check-views: FAIL, $$passed of $$expected sessions passed, see $(VIEW_CHECK_OUT)"; exit 1; fi; \
@@ -80,7 +82,7 @@ check-views:
 $(VIEW_CHECK_SESSIONS): view-check-%:
 	@corner=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); \
 	  export PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) VIEW_CHECK_DESIGN=jps_engine VIEW_CHECK_CORNER=$$corner \
-	    VIEW_CHECK_MODE=$$mode VIEW_CHECK_OUT=$(VIEW_CHECK_OUT) VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) VIEW_CHECK_CLOCK_EDGE=$(VIEW_CHECK_CLOCK_EDGE) \
+	    VIEW_CHECK_MODE=$$mode VIEW_CHECK_OUT=$(VIEW_CHECK_OUT) VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) VIEW_CHECK_CLOCK_EDGES='$(VIEW_CHECK_CLOCK_EDGES)' \
 	    VIEW_CHECK_VIEW=$(VIEW_CHECK_VIEWS)/jps_engine_$$corner.lib VIEW_CHECK_MACRO_LIBS='$(VIEW_CHECK_SRAM_LIBS)' \
 	    VIEW_CHECK_NETLIST=$(VIEW_CHECK_SIGNOFF)/jps_engine/layout/final.v \
 	    VIEW_CHECK_SPEF=$(VIEW_CHECK_SIGNOFF)/jps_engine/parasitics/$$corner.spef \
@@ -90,4 +92,40 @@ $(VIEW_CHECK_SESSIONS): view-check-%:
 	  && VIEW_CHECK_SIDE=view timeout 1800 sta -no_splash -exit flow/views/view_check.tcl \
 	    > $(VIEW_CHECK_OUT)/$*_view.log 2>&1; \
 	  status=$$?; grep -h '^view_check: FAIL' $(VIEW_CHECK_OUT)/$*_netlist.log $(VIEW_CHECK_OUT)/$*_view.log 2>/dev/null; \
+	  exit 0
+
+# The cluster's views against its own netlist, the engines linked as the
+# views of the same corner. A chip sets the early derate that each view's
+# comment gives on its cell (Integration notes), and so does the check.
+VIEW_CHECK_CLUSTER_VIEWS        ?= $(CURDIR)/build/handoff/jps_cluster
+VIEW_CHECK_CLUSTER_ENGINE_VIEWS ?= $(VIEW_CHECK_VIEWS)
+# Cluster data inputs, driven by a cell in its constraints, between the table
+# points
+VIEW_CHECK_INPUT_EDGE           ?= 60
+VIEW_CHECK_CLUSTER_SESSIONS      = $(foreach corner,$(VIEW_CHECK_CORNERS),$(foreach mode,$(VIEW_CHECK_MODES),view-check-cluster-$(corner)-$(mode)))
+
+.PHONY: check-views-cluster $(VIEW_CHECK_CLUSTER_SESSIONS)
+
+check-views-cluster:
+	@rm -rf $(VIEW_CHECK_OUT)/jps_cluster
+	@mkdir -p $(VIEW_CHECK_OUT)/jps_cluster
+	@$(MAKE) --no-print-directory -j$(VIEW_CHECK_JOBS) $(VIEW_CHECK_CLUSTER_SESSIONS); \
+	  grep -h '^view_check: ' $(VIEW_CHECK_OUT)/jps_cluster/*_view.log; \
+	  passed=$$(grep -l '^view_check: PASS' $(VIEW_CHECK_OUT)/jps_cluster/*_view.log 2>/dev/null | wc -l); \
+	  expected=$$(echo $(VIEW_CHECK_CLUSTER_SESSIONS) | wc -w); \
+	  if [ $$passed -ne $$expected ]; then echo "check-views-cluster: FAIL, $$passed of $$expected sessions passed, see $(VIEW_CHECK_OUT)/jps_cluster"; exit 1; fi; \
+	  echo "check-views-cluster: PASS, $$expected sessions"
+
+$(VIEW_CHECK_CLUSTER_SESSIONS): view-check-cluster-%:
+	@corner=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); out=$(VIEW_CHECK_OUT)/jps_cluster; \
+	  export PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) VIEW_CHECK_DESIGN=jps_cluster VIEW_CHECK_CORNER=$$corner \
+	    VIEW_CHECK_MODE=$$mode VIEW_CHECK_OUT=$$out VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) VIEW_CHECK_CLOCK_EDGES='$(VIEW_CHECK_CLOCK_EDGES)' \
+	    VIEW_CHECK_VIEW=$(VIEW_CHECK_CLUSTER_VIEWS)/jps_cluster_$$corner.lib \
+	    VIEW_CHECK_MACRO_LIBS="$(VIEW_CHECK_CLUSTER_ENGINE_VIEWS)/jps_engine_$$corner.lib $(VIEW_CHECK_SRAM_LIBS)" \
+	    VIEW_CHECK_NETLIST=$(VIEW_CHECK_SIGNOFF)/jps_cluster/layout/final.v \
+	    VIEW_CHECK_SPEF=$(VIEW_CHECK_SIGNOFF)/jps_cluster/parasitics/$$corner.spef \
+	    VIEW_CHECK_SDC=$(CURDIR)/constraints/jps_cluster.sdc VIEW_CHECK_RULE_SDC= VIEW_CHECK_INPUT_EDGE=$(VIEW_CHECK_INPUT_EDGE); \
+	  VIEW_CHECK_SIDE=netlist timeout 3600 sta -no_splash -exit flow/views/view_check.tcl > $$out/$*_netlist.log 2>&1 \
+	  && VIEW_CHECK_SIDE=view timeout 3600 sta -no_splash -exit flow/views/view_check.tcl > $$out/$*_view.log 2>&1; \
+	  grep -h '^view_check: FAIL' $$out/$*_netlist.log $$out/$*_view.log 2>/dev/null; \
 	  exit 0

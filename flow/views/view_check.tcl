@@ -72,7 +72,19 @@ if {![dict size $clock_of]} {
   exit 1
 }
 
-proc port_slacks {clock_of} {
+# Every port's slacks at each of the clock pins' edges
+proc port_slacks {clock_of clocks} {
+  set slacks [dict create]
+  foreach edge [setting VIEW_CHECK_CLOCK_EDGES] {
+    set_input_transition $edge [get_ports $clocks]
+    dict for {key value} [edge_slacks $clock_of] {
+      dict set slacks "$key@$edge" $value
+    }
+  }
+  return $slacks
+}
+
+proc edge_slacks {clock_of} {
   set slacks [dict create]
   dict for {name clock} $clock_of {
     set port [get_ports $name]
@@ -109,13 +121,19 @@ if {$side eq "netlist"} {
     exit 1
   }
 
-  # The clock pins get an edge of their own instead of a driving cell, as a
-  # view's clock pin sees the edge that the level above computes at the pin.
+  # The pins get edges of their own instead of a driving cell, as a view's
+  # pin sees the edge that the level above computes there, and a cell that
+  # drives the view's lumped pin capacitance is slower than one that drives
+  # the wire.
   set sdc_in [open [input_file [setting VIEW_CHECK_SDC]]]
   set kept {}
   set dropped 0
+  set data_ramps 0
   foreach line [split [read $sdc_in] "\n"] {
     if {[regexp {^\s*set_driving_cell .*\[get_ports (clk|\{clk\})\]\s*$} $line]} {
+      incr dropped
+    } elseif {[regexp {^\s*set_driving_cell .*\[all_inputs\]\s*$} $line]} {
+      set data_ramps 1
       incr dropped
     } else {
       lappend kept $line
@@ -130,8 +148,12 @@ if {$side eq "netlist"} {
   set ::clock_tree_built 1
   read_sdc $sdc_copy
   set_propagated_clock [all_clocks]
-  set_input_transition [setting VIEW_CHECK_CLOCK_EDGE] [get_ports $clocks]
-  puts "view_check: $dropped driving cells of clock pins replaced by a [setting VIEW_CHECK_CLOCK_EDGE] ps edge"
+  puts "view_check: $dropped driving cells replaced by edges at the pins, clocks [setting VIEW_CHECK_CLOCK_EDGES] ps"
+  # Data inputs that the constraints drive by a cell get an edge too
+  if {$data_ramps} {
+    set_input_transition [setting VIEW_CHECK_INPUT_EDGE] [all_inputs -no_clocks]
+    puts "view_check: data inputs [setting VIEW_CHECK_INPUT_EDGE] ps"
+  }
 
   # Port delays from the clock edge at the pin
   # Ports without an arc in the view take the first clock, since the view
@@ -147,7 +169,7 @@ if {$side eq "netlist"} {
   }
   write_sdc -no_timestamp $out_dir/${tag}.sdc
 
-  set slacks [port_slacks $clock_of]
+  set slacks [port_slacks $clock_of $clocks]
   set table [open $out_dir/${tag}_netlist.txt w]
   dict for {key value} $slacks {
     puts $table "$key [format %.3f $value]"
@@ -181,14 +203,25 @@ set declarations {}
 set connections {}
 foreach {base bits} $ports {
   set port_pins [get_lib_pins */$design/$base*]
+  if {[llength $bits]} {
+    set port_pins [get_lib_pins */$design/$base\[*\]]
+  }
   set direction ""
   foreach lib_pin $port_pins {
     set direction [get_property $lib_pin direction]
     break
   }
+  # A bus takes its full width from the view, since bits without an arc
+  # are left out of the port list.
   set range ""
   if {[llength $bits]} {
-    set range "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
+    set all_bits {}
+    foreach lib_pin [get_lib_pins */$design/$base\[*\]] {
+      if {[regexp {\[(\d+)\]$} [get_name $lib_pin] -> bit]} {
+        lappend all_bits $bit
+      }
+    }
+    set range "\[[tcl::mathfunc::max {*}$all_bits]:[tcl::mathfunc::min {*}$all_bits]\] "
   }
   lappend declarations "  $direction $range$base;"
   lappend connections "    .$base\($base\)"
@@ -206,17 +239,34 @@ link_design view_check_top
 read_sdc [input_file $out_dir/${tag}.sdc]
 set_propagated_clock [all_clocks]
 
-# The level above's rule for view cells
-set rule_sdc [open [input_file [setting VIEW_CHECK_RULE_SDC]]]
-set rule_text [read $rule_sdc]
-close $rule_sdc
-set rules [regexp -all -inline -line {^\s*set_timing_derate -(early|late) (\S+) -cell_delay \$engine_views$} $rule_text]
+# The level above's rule for view cells, from its constraints or as given
+if {[info exists ::env(VIEW_CHECK_RULE_SDC)] && $::env(VIEW_CHECK_RULE_SDC) ne ""} {
+  set rule_sdc [open [input_file $::env(VIEW_CHECK_RULE_SDC)]]
+  set rule_text [read $rule_sdc]
+  close $rule_sdc
+  set rules [regexp -all -inline -line {^\s*set_timing_derate -(early|late) (\S+) -cell_delay \$engine_views$} $rule_text]
+  set source $::env(VIEW_CHECK_RULE_SDC)
+} else {
+  # The view's own comment gives the early derate that the level above sets
+  set view_text [read [set file [open $view_lib]]]
+  close $file
+  if {![regexp {early arrivals need an early cell derate of at most ([0-9.]+)} $view_text -> value]} {
+    puts "view_check: FAIL, no early derate in the comment of $view_lib"
+    exit 1
+  }
+  set rules [list rule early $value]
+  set source "the comment of $view_lib"
+}
+if {![llength $rules]} {
+  puts "view_check: FAIL, no derate for view cells in $source"
+  exit 1
+}
 foreach {line side_name value} $rules {
   set_timing_derate -$side_name $value -cell_delay $view_cell
+  puts "view_check: view cells take a $side_name cell derate of $value ($source)"
 }
-puts "view_check: [expr {[llength $rules] / 3}] derate lines for view cells from $::env(VIEW_CHECK_RULE_SDC)"
 
-set view_slacks [port_slacks $clock_of]
+set view_slacks [port_slacks $clock_of $clocks]
 set netlist_slacks [dict create]
 set table [open [input_file $out_dir/${tag}_netlist.txt]]
 while {[gets $table line] >= 0} {
