@@ -56,6 +56,7 @@ handoff_session = mkdir -p $(@D) $(HANDOFF_WORK); \
 handoff:
 	@$(call handoff_hold,jps_engine,$(HANDOFF_ENGINE_ODB))
 	@$(call handoff_hold,jps_cluster,$(HANDOFF_CLUSTER_ODB))
+	@$(MAKE) --no-print-directory handoff-engine-views
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
 	@$(MAKE) --no-print-directory handoff-check-liberty
 	@cd $(HANDOFF_OUT) && sha256sum jps_cluster/* jps_engine/* > SHA256SUMS
@@ -65,10 +66,11 @@ handoff:
 handoff-views: $(HANDOFF_VIEWS)
 
 # Engine views
-# make engine-views writes them from the engine's final database. They are
-# rebuilt here only when that database is newer.
-$(HANDOFF_ENGINE_VIEWS)/jps_engine.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE_VIEWS)/jps_engine_$(corner).lib) &: $(HANDOFF_ENGINE_ODB)
-	$(MAKE) --no-print-directory engine-views ENGINE_VIEW_STAGE=6_final.odb ENGINE_VIEW_VARIANT=eco \
+# make engine-views writes them from the engine's final database, and again
+# only when one of its inputs changed.
+.PHONY: handoff-engine-views
+handoff-engine-views:
+	@$(MAKE) --no-print-directory engine-views ENGINE_VIEW_STAGE=6_final.odb ENGINE_VIEW_VARIANT=eco \
 	  ENGINE_VIEWS_DIR=$(abspath $(HANDOFF_ENGINE_VIEWS))
 
 # GDS
