@@ -146,11 +146,41 @@ latency is added for the cluster at the chip. ``clk`` runs at 800 MHz and
 ``ring_clk`` at 200 MHz in ``func``, and both at 100 MHz in ``shift``. The two
 are asynchronous.
 
-A Liberty view has one arc from the clock to each output, and it is the late
-arrival. In the engine the early arrival is up to 23.5 ps sooner at SS and
-12.1 ps sooner at FF (``make handoff-check-liberty``), and the cluster's views
-are written the same way. Chip hold checks on the cluster's outputs must keep
-that margin or be run on the netlists with their parasitics.
+Timing views and on-chip variation
+----------------------------------
+
+Both levels' Liberty views carry sign-off's 5% derates (early 0.95 and late
+1.05 on cells and nets, 0.90 and 1.10 on the SRAMs). We measure every port arc
+on the routed netlist with those derates, one corner a session, and write it
+over the clock pin's transition (5 to 160 ps) and, for a check, the data pin's
+transition or, for an output, the load:
+
+- A setup check is taken with late data and an early clock, a hold check with
+  early data and a late clock. Check arcs are written as measured, because no
+  level derates a check.
+- A clock-to-output arc is the derated late arrival divided by 1.05, the late
+  cell derate of the level above. That level's own global derate gives back
+  the derated arrival, so nothing is counted twice.
+- A view has one delay arc per edge. Early arrivals therefore come from an
+  early cell derate on the view's cell, and the library comment of each view
+  gives the largest value that keeps every early arrival at or before the
+  netlist's. The cluster sets 0.89 on the engine views (it covers 0.8943 at
+  SS, 0.8968 at TT and 0.9027 at FF on run 10's engine). A chip sets the value
+  from each cluster view's comment on the cluster's cell, and no other derate
+  beyond its global one.
+- An output's load index includes the view pin's own capacitance, which is the
+  level's wire to the pin, since the timer adds it to the load.
+- Each data input has a ``max_transition``, the edge the level was closed for.
+  The engine's are set in its constraints (320 ps on ``bc_in_*``, 200 ps on
+  ``res_in_*``, 80 ps on ``res_out_ready``, 60 ps on the controls), and the
+  cluster's inputs are limited to 80 ps.
+
+``make check-views`` and ``make check-views-cluster`` time every port arc of
+each view (setup, hold, early and late clock-to-output, both edges, every
+corner, both modes) against the level's sign-off netlist and parasitics with
+sign-off's constraints and the rule above, with the clock pins given 30 ps and
+100 ps edges, and fail when a view is more optimistic than the netlist by more
+than 1 ps. Both run in ``make handoff``, and the engine's in ``make signoff``.
 
 Port budgets
 ------------
@@ -308,8 +338,9 @@ when a report is missing. The views are not kept in the repository.
        within one database unit, supply pins, obstructions).
    * - Liberty
      - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
-     - One corner a session, from the constraints without the driving cell.
-       The cluster's link the engine's view of the same corner.
+     - Measured port arcs with the derates, one corner a session (section
+       Timing views and on-chip variation). The cluster's link the engine's
+       view of the same corner.
    * - Netlist
      - ``NAME.v``
      - Verilog after routing as the sign-off run wrote it from the database,
@@ -323,13 +354,8 @@ when a report is missing. The views are not kept in the repository.
        them on the routed tree at SS. The reasons for each exception are in
        the committed files.
 
-``SHA256SUMS`` lists every file. ``make handoff`` also runs
-``make handoff-check-liberty``, which times the engine's routed netlist with
-its parasitics in one session a corner and compares the setup and hold
-constraints and the clock-to-output arcs of every ``bc_*``, ``res_*``, scan and
-barrier port with the engine's Liberty view. It fails beyond 5 ps. On the
-databases of the sign-off runs the largest difference was below 0.01 ps at SS,
-TT and FF.
+``SHA256SUMS`` lists every file. ``make handoff`` also runs both view checks
+(section Timing views and on-chip variation).
 
 Sign-off status
 ---------------
