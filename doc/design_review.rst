@@ -3,7 +3,8 @@ Design review of the jump-diffusion path-stepper cluster
 
 Each row is a fault that a review of the plan showed with a concrete case,
 with the fix that the design adopted and the test or run that covers it (rows
-R14 to R17 come from a second review). Sections named in the table belong to
+R14 to R17 come from a second review, rows R18 to R22 from a review of
+release 1.0). Sections named in the table belong to
 *Design of the jump-diffusion path-stepper cluster* (design) and *Interface of
 the jump-diffusion path-stepper cluster* (interface).
 
@@ -171,3 +172,68 @@ the jump-diffusion path-stepper cluster* (interface).
        acting (interface, section Resets).
      - bench run resets, with the ring reset swept over every cycle of a
        transfer
+   * - R18
+     - The timing views left out on-chip variation: ``write_timing_model``
+       wrote the same tables with and without derates, and the old check
+       compared them with an underated netlist. The top's hold checks at the
+       engine inputs missed about 5% of the engine's tree, and a chip timing
+       the cluster would miss about 15 ps of hold at its inputs at FF. On run
+       10's engine the views were up to 26.9 ps optimistic in hold (SS,
+       ``res_in_data``).
+     - high
+     - Both levels' views are measured on the routed netlist with sign-off's
+       derates, over the clock pin's transition and the data pin's
+       transition or the load, and the early clock-to-output arrivals are
+       covered by one early derate on the view cell that each view's comment
+       gives (Integration notes, section Timing views and on-chip variation).
+     - ``make check-views`` and ``check-views-cluster`` (fail beyond 1 ps),
+       in ``make handoff`` and ``make signoff``; flat timing's boundary
+       groups against the views (fail beyond 5 ps)
+   * - R19
+     - ``make handoff`` passed without a signed-off run: a missing report
+       exited 0, the verdict was never read, and the SPEF fell back to an
+       extraction of its own, so a GDS whose sign-off had failed would ship.
+     - high
+     - Every hand-off input is held to its level's report, which must come
+       from a whole run that ended SIGNOFF PASS and list the file's checksum.
+       There is no fallback extraction.
+     - runs/r17_handoff_provenance.rst (fails on a missing report and on a
+       failing verdict)
+   * - R20
+     - The engine views limited the transition only on the scan, test,
+       reset and advance inputs, while the strip drives row 0's broadcast
+       inputs with up to 320 ps (run 10 at SS) and the engine was closed for
+       a buffer-driven edge. A rebuild could repeat trial v7 (flat setup
+       -55.2 ps behind a 709 ps edge while the top passed on its views).
+     - high
+     - The engine is closed for the slowest edge the top may give each
+       input (320 ps on ``bc_in_*``, 200 ps on ``res_in_*``, 80 ps on
+       ``res_out_ready``, 60 ps on the controls), and its views limit each
+       pin to that edge, so the top repairs any net beyond it.
+     - the engine's own constraints and sign-off; ``max_transition`` in the
+       views, held by the top's sign-off; flat timing reports the edges per
+       bus and row
+   * - R21
+     - The plan put the spine runs on M5 and M7 and the strip's result runs
+       on M4 and M6, but the flow set no layer: the router put the spine's
+       barrier and reset runs 91% on M3 beside the engines' clock trunk, and
+       the bus plan check accepted any layer.
+     - medium
+     - The flow gives each segment of the bus plan its layers for global
+       routing, and ``check-bus-plan`` holds each segment to its own layers.
+     - ``check-bus-plan`` (fails on run 10's top)
+   * - R22
+     - The build did not repeat: a DRT-1231 in the engine's ECO stopped the
+       run, and ``make signoff`` again in a built folder rewrote the engine
+       views and so redid the top's layout after a change to documents only.
+       The run record had no path excerpts, and the flat hold inside an
+       engine was unexplained.
+     - medium
+     - The engine's ECO restarts in a new session with the pins' nets routed
+       again, as the top's does. The engine views are written to a staging
+       folder and replace the old files only when their content changed.
+       ``make run-excerpts`` writes each level's and flat timing's worst
+       paths. The flat hold loss is the top's clock wire to the engine pin,
+       which is derated and lies past the last common point.
+     - runs/r20_engine_eco_retry.rst, runs/r21_flat_hold_engine.rst and
+       the run record of the release build
