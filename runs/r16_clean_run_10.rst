@@ -1,5 +1,5 @@
 Run 10: the clean-checkout run with a repeatable engine, and the views' early derate
-==================================================================================
+====================================================================================
 
 Run 10 is ``make signoff`` in a fresh clone of 7674f46, with ``build/`` a
 link to an empty folder under /var/cache (/var/cache/umuarama-jps/cleanD),
@@ -101,9 +101,10 @@ Flat timing, worst slack in ps (setup / hold), SS func and FF func:
    flat_timing: PASS
 
 The worst flat hold is inside an engine at FF, +2.6 ps, against +3.5 ps in the
-engine's own run, 0.9 ps worse; which path and why was not looked at. The top's run on the views was not
-compared with flat timing endpoint by endpoint this time, as it was for
-run 9.
+engine's own run. The two are different paths. On the flat worst path the
+engine's own run gives +7.4 ps, and the record on the flat hold inside an
+engine names the cause. The top's run on the views was not compared with
+flat timing endpoint by endpoint this time, as it was for run 9.
 
 What was not run: ``signoff run --release`` on run 10's layouts (Release 1.0
 stays on run 8's); ``make handoff`` on them; a second ``make signoff`` of one
