@@ -106,6 +106,37 @@ engine's own run gives +7.4 ps, and the record on the flat hold inside an
 engine names the cause. The top's run on the views was not compared with
 flat timing endpoint by endpoint this time, as it was for run 9.
 
+The worst paths of both levels and of the flat groups are excerpted in
+r16_clean_run_10_paths.txt by ``make run-excerpts``
+(flow/records/excerpts.py), from the sign-off outputs copied after the run
+and the flat timing folder. It found both levels' paths and four of the
+fourteen flat ones, and failed on the other ten, whose paths the flat
+reports do not hold: flat timing writes the five worst paths of each clock
+group, not of its own groups.
+
+.. code-block:: text
+
+   run_excerpts: missing, flat inside_engines setup: worst +184.2 ps at SS func, no path of the group with that slack in SS_func.rpt, SS_func_budgets.rpt
+   ...
+   run_excerpts: missing, flat to_ports hold: worst +30.1 ps at FF func, no path of the group with that slack in FF_func.rpt, FF_func_budgets.rpt
+   run_excerpts: FAIL, 10 paths missing, runs/r16_clean_run_10_paths.txt
+
+A probe that read run 10 as flat timing does and reported each group's worst
+path with that group's own ``-from``, ``-through`` and ``-to`` gave the same
+fourteen slacks at SS func, FF func and FF shift as run 10's results, and with
+its three reports beside the flat ones the generator found every path
+(``run_excerpts: PASS``). Flat timing itself is unchanged, so the file keeps
+the ten gaps.
+
+With the engine's hold report and the flat FF func report taken away, it
+failed on each path that needs them:
+
+.. code-block:: text
+
+   run_excerpts: missing, jps_engine hold: cannot read .../signoff/jps_engine/timing/func/FF/hold.rpt: No such file or directory
+   run_excerpts: missing, flat inside_engines hold: worst +2.6 ps at FF func, no report .../flat/FF_func.rpt
+   run_excerpts: FAIL, 13 paths missing
+
 What was not run: ``signoff run --release`` on run 10's layouts (Release 1.0
 stays on run 8's); ``make handoff`` on them; a second ``make signoff`` of one
 commit from start to end without a fast-forward during the run.
