@@ -68,4 +68,5 @@ run 10, flat              2ca2f7d   flat timing        +62.1   0.0    +2.6   n/a
 hand-off, scratch report  63df792   hand-off (FAIL)    n/a     n/a    n/a    n/a       n/a    n/a               r17_handoff_provenance.rst
 hand-off, run 10 copies   63df792   hand-off (PASS)    n/a     n/a    n/a    n/a       n/a    222.5 x 445.0 um  r17_handoff_provenance.rst
 run 10, flat vs views     d46d2ab   flat (views FAIL)  +62.1   0.0    +2.6   n/a       n/a    n/a               r19_flat_boundary.rst
+flat hold probe, run 10   429f51e   flat timing        n/a     n/a    +2.6   n/a       n/a    n/a               r21_flat_hold_engine.rst
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================

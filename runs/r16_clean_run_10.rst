@@ -1,5 +1,5 @@
 Run 10: the clean-checkout run with a repeatable engine, and the views' early derate
-==================================================================================
+====================================================================================
 
 Run 10 is ``make signoff`` in a fresh clone of 7674f46, with ``build/`` a
 link to an empty folder under /var/cache (/var/cache/umuarama-jps/cleanD),
@@ -101,9 +101,41 @@ Flat timing, worst slack in ps (setup / hold), SS func and FF func:
    flat_timing: PASS
 
 The worst flat hold is inside an engine at FF, +2.6 ps, against +3.5 ps in the
-engine's own run, 0.9 ps worse; which path and why was not looked at. The top's run on the views was not
-compared with flat timing endpoint by endpoint this time, as it was for
-run 9.
+engine's own run. The two are different paths. On the flat worst path the
+engine's own run gives +7.4 ps, and the record on the flat hold inside an
+engine names the cause. The top's run on the views was not compared with
+flat timing endpoint by endpoint this time, as it was for run 9.
+
+The worst paths of both levels and of the flat groups are excerpted in
+r16_clean_run_10_paths.txt by ``make run-excerpts``
+(flow/records/excerpts.py), from the sign-off outputs copied after the run
+and the flat timing folder. It found both levels' paths and four of the
+fourteen flat ones, and failed on the other ten, whose paths the flat
+reports do not hold: flat timing writes the five worst paths of each clock
+group, not of its own groups.
+
+.. code-block:: text
+
+   run_excerpts: missing, flat inside_engines setup: worst +184.2 ps at SS func, no path of the group with that slack in SS_func.rpt, SS_func_budgets.rpt
+   ...
+   run_excerpts: missing, flat to_ports hold: worst +30.1 ps at FF func, no path of the group with that slack in FF_func.rpt, FF_func_budgets.rpt
+   run_excerpts: FAIL, 10 paths missing, runs/r16_clean_run_10_paths.txt
+
+A probe that read run 10 as flat timing does and reported each group's worst
+path with that group's own ``-from``, ``-through`` and ``-to`` gave the same
+fourteen slacks at SS func, FF func and FF shift as run 10's results, and with
+its three reports beside the flat ones the generator found every path
+(``run_excerpts: PASS``). Flat timing itself is unchanged, so the file keeps
+the ten gaps.
+
+With the engine's hold report and the flat FF func report taken away, it
+failed on each path that needs them:
+
+.. code-block:: text
+
+   run_excerpts: missing, jps_engine hold: cannot read .../signoff/jps_engine/timing/func/FF/hold.rpt: No such file or directory
+   run_excerpts: missing, flat inside_engines hold: worst +2.6 ps at FF func, no report .../flat/FF_func.rpt
+   run_excerpts: FAIL, 13 paths missing
 
 What was not run: ``signoff run --release`` on run 10's layouts (Release 1.0
 stays on run 8's); ``make handoff`` on them; a second ``make signoff`` of one
