@@ -351,21 +351,34 @@ set all_engine_registers [concat {*}[dict values $engine_registers]]
 set top_inputs [all_inputs -no_clocks]
 set top_outputs [all_outputs]
 
+# Each group's worst path goes to its own report, for the run records.
+# Its slack is taken before the report, which ends the search that found it.
+set group_report $out_dir/${tag}_groups.rpt
+file delete $group_report
+proc group_worst {path_delay args} {
+  set slack [worst $path_delay {*}$args]
+  if {$slack ne "none"} {
+    report_checks -path_delay $path_delay -group_path_count 1 {*}$args -format full_clock_expanded -digits 1 \
+      >> $::group_report
+  }
+  return $slack
+}
+
 set groups [dict create]
 foreach path_delay {max min} {
   set kind [dict get {max setup min hold} $path_delay]
   set inside {}
   dict for {owner registers} $engine_registers {
-    lappend inside [worst $path_delay -from $registers -to $registers]
+    lappend inside [group_worst $path_delay -from $registers -to $registers]
   }
   set timed [lsort -real [lsearch -all -inline -not $inside none]]
   dict set groups inside_engines_$kind [expr {[llength $timed] ? [lindex $timed 0] : "none"}]
-  dict set groups engine_to_engine_$kind [worst $path_delay -from $all_engine_registers -through $engine_inputs]
-  dict set groups engine_to_top_$kind [worst $path_delay -through $engine_outputs -to $top_registers]
-  dict set groups top_to_engine_$kind [worst $path_delay -from $top_registers -through $engine_inputs]
-  dict set groups inside_top_$kind [worst $path_delay -from $top_registers -to $top_registers]
-  dict set groups from_ports_$kind [worst $path_delay -from $top_inputs]
-  dict set groups to_ports_$kind [worst $path_delay -to $top_outputs]
+  dict set groups engine_to_engine_$kind [group_worst $path_delay -from $all_engine_registers -through $engine_inputs]
+  dict set groups engine_to_top_$kind [group_worst $path_delay -through $engine_outputs -to $top_registers]
+  dict set groups top_to_engine_$kind [group_worst $path_delay -from $top_registers -through $engine_inputs]
+  dict set groups inside_top_$kind [group_worst $path_delay -from $top_registers -to $top_registers]
+  dict set groups from_ports_$kind [group_worst $path_delay -from $top_inputs]
+  dict set groups to_ports_$kind [group_worst $path_delay -to $top_outputs]
 }
 
 # Edges at the engine bus inputs
