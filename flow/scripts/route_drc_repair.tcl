@@ -16,8 +16,10 @@
 # net, a check that fails or writes no count, or any marker left after the
 # last round stops the stage.
 #
-# Call inside a session whose global router holds the block's guides, after
-# detailed_route: route_drc_repair LABEL ROUNDS
+# Call inside the engine ECO's session (engine_eco.tcl), whose global router
+# holds the block's guides, after its detailed route: route_drc_repair LABEL
+# ROUNDS. The ECO's eco_route routes, and its eco_access_nets gives the nets
+# of pins that stopped an earlier attempt with DRT-1231.
 
 set ::route_drc_scripts [file dirname [file normalize [info script]]]
 
@@ -124,6 +126,7 @@ proc route_drc_repair {label rounds} {
     if {$round > $rounds} {
       utl::error FLW 988 "route_drc_repair $label: [dict size $kept] markers left after $rounds rounds, see $stem.rpt"
     }
+    set nets [dict merge $nets [eco_access_nets]]
     global_route -start_incremental
     dict for {name net} $nets {
       if {[$net getWireType] eq "FIXED"} {
@@ -135,10 +138,6 @@ proc route_drc_repair {label rounds} {
       }
     }
     global_route -end_incremental
-    set route_args [list -output_drc ${stem}_route.rpt -verbose 1]
-    if {[env_var_exists_and_non_empty OR_SEED]} {
-      lappend route_args -or_seed $::env(OR_SEED)
-    }
-    detailed_route {*}$route_args
+    eco_route ${stem}_route.rpt
   }
 }
