@@ -65,4 +65,7 @@ scratch flat              2ca2f7d   flat timing        +62.1   0.0    +2.6   n/a
 run 10, engine            7674f46   sign-off (PASS)    +10.2   0.0    +3.5   0         0      105.4 x 101.5 um  r16_clean_run_10.rst
 run 10, top               2ca2f7d   sign-off (PASS)    +66.2   0.0    +4.7   0         0      222.5 x 445.0 um  r16_clean_run_10.rst
 run 10, flat              2ca2f7d   flat timing        +62.1   0.0    +2.6   n/a       n/a    n/a               r16_clean_run_10.rst
+engine ECO, stub router   0a4cfbb   ECO (stub router)  n/a     n/a    n/a    n/a       n/a    105.4 x 101.5 um  r20_engine_eco_retry.rst
+engine ECO, run 10 copy   0a4cfbb   ECO (flow's STA)   +3.2    0.0    +5.8   n/a       0      105.4 x 101.5 um  r20_engine_eco_retry.rst
+engine ECO, attempt 2     0a4cfbb   ECO (flow's STA)   +3.2    0.0    +5.8   n/a       0      105.4 x 101.5 um  r20_engine_eco_retry.rst
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================

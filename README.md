@@ -128,9 +128,12 @@ deviations that are written down:
   passed since; runs 7 to 9 did not pass.
 - The top's ECO round two meets the router's DRT-1231 (a pin without access
   point on a net the round did not touch) by starting the round again with
-  that net routed as well (42e9703). The cause inside the router is not
-  known. The engine's ECO has no such handling: a DRT-1231 there stops the
-  run.
+  that net routed as well (42e9703), and the engine's ECO does the same in
+  its route and its repair rounds (0a4cfbb). The router raises the error when
+  none of a pin's access points lies in the routing window that holds the
+  pin; why that happened on the top's flop was not found. The engine's
+  handling has been run only with a stub router, since the engine's ECO has
+  never met the error.
 - Flat timing before 10fa215 (runs 5 to 9) read the nets that leave an
   engine without the engine's coupling capacitances; its figures on those
   nets were optimistic for setup and pessimistic for hold. Flat timing now
