@@ -69,4 +69,7 @@ hand-off, scratch report  63df792   hand-off (FAIL)    n/a     n/a    n/a    n/a
 hand-off, run 10 copies   63df792   hand-off (PASS)    n/a     n/a    n/a    n/a       n/a    222.5 x 445.0 um  r17_handoff_provenance.rst
 run 10, flat vs views     d46d2ab   flat (views FAIL)  +62.1   0.0    +2.6   n/a       n/a    n/a               r19_flat_boundary.rst
 flat hold probe, run 10   429f51e   flat timing        n/a     n/a    +2.6   n/a       n/a    n/a               r21_flat_hold_engine.rst
+engine ECO, stub router   0a4cfbb   ECO (stub router)  n/a     n/a    n/a    n/a       n/a    105.4 x 101.5 um  r20_engine_eco_retry.rst
+engine ECO, run 10 copy   0a4cfbb   ECO (flow's STA)   +3.2    0.0    +5.8   n/a       0      105.4 x 101.5 um  r20_engine_eco_retry.rst
+engine ECO, attempt 2     0a4cfbb   ECO (flow's STA)   +3.2    0.0    +5.8   n/a       0      105.4 x 101.5 um  r20_engine_eco_retry.rst
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================
