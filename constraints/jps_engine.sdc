@@ -38,19 +38,28 @@ if {$mode eq "func"} {
 }
 
 # Boundary
-# Each data input is closed for the slowest edge that the top may give it,
-# and the engine's views limit the pin to that edge (max_transition), so
-# that the top must stay within it. The broadcast inputs of row 0 are driven
-# from under the strip with up to 320 ps at SS, the result inputs from the
-# row above with up to 164 ps, and the controls, which the top buffers, with
-# up to 33 ps (top of run 10 timed on its views). Hold is closed for a sharp
-# edge.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
-set_input_transition -max 320 [get_ports {bc_in_*}]
-set_input_transition -max 200 [get_ports {res_in_valid[*] res_in_data[*]}]
-set_input_transition -max 80 [get_ports {res_out_ready[*]}]
-set_input_transition -max 60 [get_ports {rst_n engine_id[*] bar_advance test_mode scan_en scan_in[*]}]
-set_input_transition -min 10 [all_inputs -no_clocks]
+# Sign-off drives every input from a BUFx4. The layout flow instead closes
+# each data input for the slowest edge that the top may give it, and the
+# engine's views limit the pin to that edge (max_transition), so that the top
+# must stay within it. The broadcast inputs of row 0 are driven from under the
+# strip with up to 320 ps at SS, the result inputs from the row above with up
+# to 164 ps, and the controls, which the top buffers, with up to 33 ps (top of
+# run 10 timed on its views). Hold is closed for a sharp edge.
+set input_edges {
+  {bc_in_*} 320
+  {res_in_valid[*] res_in_data[*]} 200
+  {res_out_ready[*]} 80
+  {rst_n engine_id[*] bar_advance test_mode scan_en scan_in[*]} 60
+}
+if {$mode eq "flow"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+  foreach {ports edge} $input_edges {
+    set_input_transition -max $edge [get_ports $ports]
+  }
+  set_input_transition -min 10 [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port budgets

@@ -81,15 +81,21 @@ set latency [open $views_dir/jps_engine_latency_$tag.txt w]
 puts $latency [format %.1f [mean_clock_arrival clk]]
 close $latency
 
-# Each data input's transition limit is the edge that the engine's own
-# constraints give it, which the engine was closed for.
+# Each data input's transition limit is the edge that the engine's layout
+# flow closed it for (input_edges in its constraints).
+if {![info exists ::input_edges]} {
+  error "engine_views: the constraints give no input_edges"
+}
 set limits {}
-foreach port [all_inputs -no_clocks] {
-  set edge [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
-  if {$edge <= 0} {
-    error "engine_views: the constraints give [get_name $port] no input transition"
+foreach {ports edge} $::input_edges {
+  foreach port [get_ports $ports] {
+    dict set limits [get_name $port] $edge
   }
-  dict set limits [get_name $port] [format %.0f $edge]
+}
+foreach port [all_inputs -no_clocks] {
+  if {![dict exists $limits [get_name $port]]} {
+    error "engine_views: input_edges gives [get_name $port] no edge"
+  }
 }
 
 unset_case_analysis [get_ports {scan_en test_mode}]

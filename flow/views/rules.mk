@@ -59,6 +59,9 @@ VIEW_CHECK_TOLERANCE ?= 1.0
 # clock pin driven close by, and the top's edge at the engines' clock pins
 # (up to 100 ps at SS)
 VIEW_CHECK_CLOCK_EDGES ?= 30 100
+# Data inputs, which the constraints drive by a cell: a sharp edge between
+# table points, and each pin's own limit
+VIEW_CHECK_INPUT_EDGES ?= 10 limit
 VIEW_CHECK_JOBS      ?= 3
 VIEW_CHECK_SIGNOFF   ?= $(CURDIR)/build/signoff
 VIEW_CHECK_VIEWS     ?= $(ENGINE_VIEWS_DIR)
@@ -83,7 +86,7 @@ $(VIEW_CHECK_SESSIONS): view-check-%:
 	@corner=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); \
 	  export PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) VIEW_CHECK_DESIGN=jps_engine VIEW_CHECK_CORNER=$$corner \
 	    VIEW_CHECK_MODE=$$mode VIEW_CHECK_OUT=$(VIEW_CHECK_OUT) VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) VIEW_CHECK_CLOCK_EDGES='$(VIEW_CHECK_CLOCK_EDGES)' \
-	    VIEW_CHECK_VIEW=$(VIEW_CHECK_VIEWS)/jps_engine_$$corner.lib VIEW_CHECK_MACRO_LIBS='$(VIEW_CHECK_SRAM_LIBS)' \
+	    VIEW_CHECK_INPUT_EDGES='$(VIEW_CHECK_INPUT_EDGES)' VIEW_CHECK_VIEW=$(VIEW_CHECK_VIEWS)/jps_engine_$$corner.lib VIEW_CHECK_MACRO_LIBS='$(VIEW_CHECK_SRAM_LIBS)' \
 	    VIEW_CHECK_NETLIST=$(VIEW_CHECK_SIGNOFF)/jps_engine/layout/final.v \
 	    VIEW_CHECK_SPEF=$(VIEW_CHECK_SIGNOFF)/jps_engine/parasitics/$$corner.spef \
 	    VIEW_CHECK_SDC=$(VIEW_CHECK_ENGINE_SDC) VIEW_CHECK_RULE_SDC=$(CURDIR)/constraints/jps_cluster.sdc; \
@@ -99,9 +102,6 @@ $(VIEW_CHECK_SESSIONS): view-check-%:
 # comment gives on its cell (Integration notes), and so does the check.
 VIEW_CHECK_CLUSTER_VIEWS        ?= $(CURDIR)/build/handoff/jps_cluster
 VIEW_CHECK_CLUSTER_ENGINE_VIEWS ?= $(VIEW_CHECK_VIEWS)
-# Cluster data inputs, driven by a cell in its constraints, between the table
-# points
-VIEW_CHECK_INPUT_EDGE           ?= 60
 VIEW_CHECK_CLUSTER_SESSIONS      = $(foreach corner,$(VIEW_CHECK_CORNERS),$(foreach mode,$(VIEW_CHECK_MODES),view-check-cluster-$(corner)-$(mode)))
 
 .PHONY: check-views-cluster $(VIEW_CHECK_CLUSTER_SESSIONS)
@@ -124,7 +124,7 @@ $(VIEW_CHECK_CLUSTER_SESSIONS): view-check-cluster-%:
 	    VIEW_CHECK_MACRO_LIBS="$(VIEW_CHECK_CLUSTER_ENGINE_VIEWS)/jps_engine_$$corner.lib $(VIEW_CHECK_SRAM_LIBS)" \
 	    VIEW_CHECK_NETLIST=$(VIEW_CHECK_SIGNOFF)/jps_cluster/layout/final.v \
 	    VIEW_CHECK_SPEF=$(VIEW_CHECK_SIGNOFF)/jps_cluster/parasitics/$$corner.spef \
-	    VIEW_CHECK_SDC=$(CURDIR)/constraints/jps_cluster.sdc VIEW_CHECK_RULE_SDC= VIEW_CHECK_INPUT_EDGE=$(VIEW_CHECK_INPUT_EDGE); \
+	    VIEW_CHECK_SDC=$(CURDIR)/constraints/jps_cluster.sdc VIEW_CHECK_RULE_SDC= VIEW_CHECK_INPUT_EDGES='$(VIEW_CHECK_INPUT_EDGES)'; \
 	  VIEW_CHECK_SIDE=netlist timeout 3600 sta -no_splash -exit flow/views/view_check.tcl > $$out/$*_netlist.log 2>&1 \
 	  && VIEW_CHECK_SIDE=view timeout 3600 sta -no_splash -exit flow/views/view_check.tcl > $$out/$*_view.log 2>&1; \
 	  grep -h '^view_check: FAIL' $$out/$*_netlist.log $$out/$*_view.log 2>/dev/null; \

@@ -49,11 +49,14 @@ foreach lib [setting VIEW_CHECK_MACRO_LIBS] {
 
 # Each data port's clock, from the view's arcs
 set clock_of [dict create]
+set limit_of [dict create]
 set pin ""
 set view_file [open $view_lib]
 while {[gets $view_file line] >= 0} {
   if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
     set pin $name
+  } elseif {$pin ne "" && [regexp {^\s*max_transition\s*:\s*([0-9.]+)} $line -> value]} {
+    dict set limit_of $pin $value
   } elseif {$pin ne "" && [regexp {related_pin\s*:\s*"([^"]+)"} $line -> clock]} {
     if {[dict exists $clock_of $pin] && [dict get $clock_of $pin] ne $clock} {
       puts "view_check: FAIL, $pin has arcs from [dict get $clock_of $pin] and $clock"
@@ -72,13 +75,26 @@ if {![dict size $clock_of]} {
   exit 1
 }
 
-# Every port's slacks at each of the clock pins' edges
+# Every port's slacks at each of the clock pins' edges and, where the
+# constraints drove the data inputs by a cell, at each data edge: a number,
+# or "limit" for each pin's max_transition in the view
 proc port_slacks {clock_of clocks} {
+  global data_ramps limit_of
   set slacks [dict create]
-  foreach edge [setting VIEW_CHECK_CLOCK_EDGES] {
-    set_input_transition $edge [get_ports $clocks]
-    dict for {key value} [edge_slacks $clock_of] {
-      dict set slacks "$key@$edge" $value
+  set data_edges [expr {$data_ramps ? [setting VIEW_CHECK_INPUT_EDGES] : "sdc"}]
+  foreach data_edge $data_edges {
+    if {$data_edge eq "limit"} {
+      dict for {pin limit} $limit_of {
+        set_input_transition $limit [get_ports $pin]
+      }
+    } elseif {$data_edge ne "sdc"} {
+      set_input_transition $data_edge [all_inputs -no_clocks]
+    }
+    foreach edge [setting VIEW_CHECK_CLOCK_EDGES] {
+      set_input_transition $edge [get_ports $clocks]
+      dict for {key value} [edge_slacks $clock_of] {
+        dict set slacks "$key@$edge/$data_edge" $value
+      }
     }
   }
   return $slacks
@@ -149,10 +165,8 @@ if {$side eq "netlist"} {
   read_sdc $sdc_copy
   set_propagated_clock [all_clocks]
   puts "view_check: $dropped driving cells replaced by edges at the pins, clocks [setting VIEW_CHECK_CLOCK_EDGES] ps"
-  # Data inputs that the constraints drive by a cell get an edge too
   if {$data_ramps} {
-    set_input_transition [setting VIEW_CHECK_INPUT_EDGE] [all_inputs -no_clocks]
-    puts "view_check: data inputs [setting VIEW_CHECK_INPUT_EDGE] ps"
+    puts "view_check: data inputs at [setting VIEW_CHECK_INPUT_EDGES]"
   }
 
   # Port delays from the clock edge at the pin
@@ -168,6 +182,9 @@ if {$side eq "netlist"} {
     }
   }
   write_sdc -no_timestamp $out_dir/${tag}.sdc
+  set marker [open $out_dir/${tag}.data_ramps w]
+  puts $marker $data_ramps
+  close $marker
 
   set slacks [port_slacks $clock_of $clocks]
   set table [open $out_dir/${tag}_netlist.txt w]
@@ -238,6 +255,9 @@ link_design view_check_top
 
 read_sdc [input_file $out_dir/${tag}.sdc]
 set_propagated_clock [all_clocks]
+set marker [open [input_file $out_dir/${tag}.data_ramps]]
+set data_ramps [string trim [read $marker]]
+close $marker
 
 # The level above's rule for view cells, from its constraints or as given
 if {[info exists ::env(VIEW_CHECK_RULE_SDC)] && $::env(VIEW_CHECK_RULE_SDC) ne ""} {
