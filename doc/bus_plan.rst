@@ -171,10 +171,13 @@ that needs another layer has been bent by the router.
    * - Segment
      - Nets
      - Layers
-   * - Strip
-     - broadcast head to the row 0 engine, and row 0 result buses to their
-       strip stations
+   * - Strip, broadcast
+     - broadcast head to the row 0 engine
      - M1 to M7
+   * - Strip, result buses
+     - row 0 result buses (data, valid and ready) between the engine pins
+       and their strip stations
+     - M4 to M7
    * - Engine feedthrough pins
      - ``bc_*`` and ``res_*`` pins on the north and south edges
      - M5
@@ -183,13 +186,25 @@ that needs another layer has been bent by the router.
      - M5
    * - Spine
      - ``bar_done``, ``bar_advance`` and the core reset between the engines'
-       west edges and the barrier
-     - M1 to M7
+       west edges and the barrier, with their repeaters
+     - M4 to M7
 
-The design document first planned the spine runs on M5 and M7 with repeaters,
-and the strip runs of the result buses on M4 and M6. The flow sets no layer
-for them, and the router may use any layer of the top's range. The layers
-that the v4 top uses are given under Results.
+The kit's routing layers alternate in direction, M4 and M6 horizontal and M5
+and M7 vertical. On M4 to M7 the spine's runs therefore climb the spine on M5
+and M7 and reach the engines' west pins (on M4) on M4 and M6, while the
+strip's result runs spread along the strip on M4 and M6 and drop from the
+engines' south pins on M5 and M7. This is the layer plan of the design
+document, and it keeps the barrier and reset runs off M3, where the engines'
+clock trunk climbs the spine. A run leaves its layers only to reach its own
+cells, so every wire below them lies within 1 um of a pin of one of its
+cells. The broadcast's strip runs have no layer of their own.
+
+The global router keeps a layer range of its own only for clock nets, so the
+flow types every net of these runs, repeaters included, as a clock net while
+it is globally routed (the clock range is M4 to M7) and as a signal net again
+before detailed routing, which follows the guides. A net that repair adds to
+a run takes the type of the net that it splits, and the flow routes it again
+in the clock range if it has not.
 
 Feedthrough pins
 ----------------

@@ -70,12 +70,22 @@ def layer_range(text, what):
     return set(names)
 
 
+def pin_reach(text):
+    """How far from a cell pin a run may leave its layers, in um."""
+    words = " ".join(section(text, "Segments and layers"))
+    match = re.search(r"within ([\d.]+) um of a pin of one of its cells", words)
+    if match is None:
+        sys.exit("bus_plan: the section Segments and layers gives no distance from a pin for wires below a run's layers")
+    return float(match.group(1))
+
+
 def document_numbers(bus_plan_path, plan_path, interface_path):
     text = open(bus_plan_path).read()
     numbers = {
         "buses": keyed(table_rows(text, "Buses", "Bus", "bus plan"), "Bus"),
         "stations": keyed(table_rows(text, "Pipeline stations", "Station", "bus plan"), "Station"),
         "segments": keyed(table_rows(text, "Segments and layers", "Segment", "bus plan"), "Segment"),
+        "pin_reach": pin_reach(text),
         "latency": keyed(table_rows(text, "Latency", "Engine", "bus plan"), "Engine"),
     }
 
@@ -337,30 +347,12 @@ def net_of(inst, pin):
     return None if iterm is None else iterm.getNet()
 
 
-def wire_layers(net):
+def wire_pieces(net):
+    """Straight pieces of the net's routed wire as (layer, box), vias left out."""
+    pieces = []
     wire = net.getWire()
     if wire is None:
-        return None
-    layers = set()
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    opcode = decoder.next()
-    while opcode != odb.dbWireDecoder.END_DECODE:
-        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
-                      odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.RECT):
-            layers.add(decoder.getLayer().getName())
-        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
-            layers.add("via")
-        opcode = decoder.next()
-    return layers
-
-
-def wire_lengths(net):
-    """Routed length per layer of the net, in database units."""
-    lengths = defaultdict(int)
-    wire = net.getWire()
-    if wire is None:
-        return lengths
+        return pieces
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     layer = None
@@ -371,13 +363,46 @@ def wire_lengths(net):
                       odb.dbWireDecoder.VWIRE):
             layer = decoder.getLayer().getName()
             last = None
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            layer = decoder.getLayer().getName()
         elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
             point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
-            if last is not None:
-                lengths[layer] += abs(point[0] - last[0]) + abs(point[1] - last[1])
-            last = point[:2]
+            point = tuple(point[:2])
+            if last is not None and point != last:
+                pieces.append((layer, (min(last[0], point[0]), min(last[1], point[1]),
+                                       max(last[0], point[0]), max(last[1], point[1]))))
+            last = point
         opcode = decoder.next()
-    return lengths
+    return pieces
+
+
+def guide_pieces(net):
+    """The net's global-routing guides as (layer, box)."""
+    pieces = []
+    for guide in net.getGuides():
+        box = guide.getBox()
+        pieces.append((guide.getLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    return pieces
+
+
+def piece_length(box):
+    return max(box[2] - box[0], box[3] - box[1])
+
+
+def cell_pin_boxes(net):
+    """Pins of standard cells on the net; engine pins and ports are left out."""
+    boxes = []
+    for iterm in net.getITerms():
+        if iterm.getInst().getMaster().isBlock() or iterm.getSigType() in SUPPLY:
+            continue
+        box = iterm.getBBox()
+        boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return boxes
+
+
+def within(box, pins, reach):
+    return any(box[0] >= pin[0] - reach and box[1] >= pin[1] - reach and
+               box[2] <= pin[2] + reach and box[3] <= pin[3] + reach for pin in pins)
 
 
 def buffered_nets(net, towards_driver):
@@ -414,6 +439,8 @@ def main():
     parser.add_argument("--lef", required=True, help="engine abstract that the cluster was built with")
     parser.add_argument("--placed", action="store_true",
                         help="the cluster database is not routed yet, so wire layers are not judged")
+    parser.add_argument("--guides", action="store_true",
+                        help="the cluster database is globally routed, so layers are judged on its guides")
     args = parser.parse_args()
 
     numbers = document_numbers(args.bus_plan, args.plan, args.interface)
@@ -423,8 +450,10 @@ def main():
     results = needed(buses, "Result buses", "Buses")
     for name in ("Step-done", "Advance", "Core reset"):
         needed(buses, name, "Buses")
+    routed_segments = ("Strip, broadcast", "Strip, result buses", "Row-gap jumpers", "Spine")
     layers_of = {name: layer_range(needed(segments, name, "Segments and layers")["Layers"], name)
-                 for name in ("Strip", "Engine feedthrough pins", "Row-gap jumpers", "Spine")}
+                 for name in routed_segments + ("Engine feedthrough pins",)}
+    pin_reach = numbers["pin_reach"]
 
     # Pin edges and layers in the abstract
     width, height, pins = lef_pins(args.lef)
@@ -714,42 +743,60 @@ def main():
         if placement[name]["row"] == 0:
             for iterm in inst.getITerms():
                 pin = iterm.getMTerm().getName()
-                if iterm.getNet() is not None and pin.startswith(("bc_in_", "res_out_")):
-                    segment_nets["Strip"].append(buffered_nets(iterm.getNet(), towards_driver=iterm.isInputSignal()))
+                if iterm.getNet() is None:
+                    continue
+                if pin.startswith(("bc_in_", "res_out_")):
+                    segment = "Strip, broadcast" if pin.startswith("bc_in_") else "Strip, result buses"
+                    segment_nets[segment].append(buffered_nets(iterm.getNet(), towards_driver=iterm.isInputSignal()))
         for pin in ("bar_done", "bar_advance", "rst_n"):
             iterm = inst.findITerm(pin)
             segment_nets["Spine"].append(buffered_nets(iterm.getNet(), towards_driver=iterm.isInputSignal()))
     segment_nets["Row-gap jumpers"] = [[net] for net in jumpers]
 
+    # A run may leave its layers only next to the pins of its own cells
+    units = cluster.getDbUnitsPerMicron()
+    reach = round(pin_reach * units)
     if args.placed:
         print(f"wire layers not judged: {args.cluster} is judged as a placed database")
     else:
-        for segment in ("Strip", "Row-gap jumpers", "Spine"):
+        source = "global-routing guides" if args.guides else "routed wires"
+        print(f"layers judged on the {source}, a run may leave its layers within {pin_reach:g} um of a pin of its cells")
+        for segment in routed_segments:
             allowed = layers_of[segment]
+            allowed_text = "/".join(sorted(allowed, key=lambda layer: int(layer[1:])))
             totals = defaultdict(int)
             off_layer, unrouted = [], []
+            farthest = 0
             for path in segment_nets[segment]:
-                used = set()
+                pins = [box for net in path for box in cell_pin_boxes(net)]
+                away = []
                 for net in path:
-                    lengths = wire_lengths(net)
-                    for layer, length in lengths.items():
-                        totals[layer] += length
-                    used |= {layer for layer, length in lengths.items() if length > 0}
-                    layers = wire_layers(net)
-                    if not layers:
+                    pieces = guide_pieces(net) if args.guides else wire_pieces(net)
+                    if not pieces:
                         unrouted.append(net.getName())
-                    else:
-                        used |= layers - {"via"}
-                if used - allowed:
-                    off_layer.append(f"{path[0].getName()} on {sorted(used)}")
+                    for layer, box in pieces:
+                        totals[layer] += piece_length(box)
+                        if layer in allowed:
+                            continue
+                        if within(box, pins, reach):
+                            farthest = max(farthest, piece_length(box))
+                        else:
+                            away.append(f"{layer} {piece_length(box) / units:.2f} um at "
+                                        f"({box[0] / units:.2f}, {box[1] / units:.2f})")
+                if away:
+                    off_layer.append(f"{path[0].getName()}: {len(away)} pieces, {away[0]}")
             total = sum(totals.values())
-            shares = ", ".join(f"{layer} {100 * length / total:.0f}%" for layer, length in sorted(totals.items()) if length) if total else "no wire"
+            shares = ", ".join(f"{layer} {100 * length / total:.0f}%" for layer, length in
+                               sorted(totals.items(), key=lambda item: int(item[0][1:])) if length) if total else "no wire"
             print(f"{segment}: {len(segment_nets[segment])} runs, {shares}, "
-                  f"{len(segment_nets[segment]) - len(off_layer)} within {'/'.join(sorted(allowed, key=lambda layer: int(layer[1:])))}")
+                  f"{len(segment_nets[segment]) - len(off_layer)} within {allowed_text}"
+                  + (f" (longest piece below them beside a pin {farthest / units:.2f} um)" if farthest else ""))
+            if not segment_nets[segment]:
+                fail(f"{segment}: no runs found")
             if unrouted:
-                fail(f"{segment}: {len(unrouted)} nets have no wires, first {unrouted[:3]}")
+                fail(f"{segment}: {len(unrouted)} nets have no {'guides' if args.guides else 'wires'}, first {unrouted[:3]}")
             if off_layer:
-                fail(f"{segment}: {len(off_layer)} runs leave {'/'.join(sorted(allowed, key=lambda layer: int(layer[1:])))}, first {off_layer[:3]}")
+                fail(f"{segment}: {len(off_layer)} runs leave {allowed_text} away from their pins, first {off_layer[:3]}")
 
     if failures:
         print(f"bus_plan: FAIL, {len(failures)} disagreements with the bus plan")

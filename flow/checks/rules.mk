@@ -61,7 +61,8 @@ check-ir-sum:
 # Bus plan
 # The bus tables come from the bus plan document, the pin edges and the
 # barrier from the design document. BUS_PLAN_ARGS=--placed judges a cluster
-# database that is not routed yet, without the wire layers.
+# database that is not routed yet, without the wire layers, and
+# BUS_PLAN_ARGS=--guides judges a globally routed one on its guides.
 BUS_PLAN_DOC  ?= doc/bus_plan.rst
 BUS_PLAN_ARGS ?=
 

@@ -41,8 +41,9 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 repair_timing -setup_margin 0 -hold_margin 10 -max_buffer_percent 10 -verbose
 detailed_placement
 check_placement -verbose
-source $::env(CLUSTER_FLOW)/clock_ndr.tcl
+source $::env(CLUSTER_FLOW)/route_rules.tcl
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+source $::env(CLUSTER_FLOW)/bus_layers_release.tcl
 
 # Every signal wire but the fixed abutment jumpers is routed again on the new
 # guides, as in the engine's ECO.

@@ -79,7 +79,7 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
-source $::env(CLUSTER_FLOW)/clock_ndr.tcl
+source $::env(CLUSTER_FLOW)/route_rules.tcl
 
 # Cells that are new, resized or moved; nets whose pins changed or that
 # join such a cell lose their wires and are routed again.
@@ -142,6 +142,7 @@ dict for {name net} $touched {
 }
 utl::info FLW 975 "cluster_eco_slew: [llength $changed_cells] cells added, resized or moved; $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_slew_congestion.rpt
+source $::env(CLUSTER_FLOW)/bus_layers_release.tcl
 
 # The router can stop this round with DRT-1231, a pin without an access
 # point, on a net that the round did not touch (seen in the clean-checkout

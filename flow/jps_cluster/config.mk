@@ -78,6 +78,10 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# The clock range also carries the spine and strip result runs of the bus
+# plan (bus_layers.tcl), so it is set here rather than left to the platform.
+export MIN_CLK_ROUTING_LAYER = M4
+
 # Bumps
 # Each rail's bumps are at most 40 um apart in both directions, and the two
 # rails' arrays are offset by half a pitch.
@@ -107,8 +111,10 @@ export HOLD_SLACK_MARGIN      = 10
 
 # Routing
 # The engines' clock trunk keeps its non-default rule on every net that
-# repair adds to it (clock_ndr.tcl).
-export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/clock_ndr.tcl
+# repair adds to it (clock_ndr.tcl), and the spine and strip result runs are
+# globally routed on M4 to M7 (bus_layers.tcl, bus_layers_release.tcl).
+export PRE_GLOBAL_ROUTE_TCL  = $(CLUSTER_FLOW)/route_rules.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/bus_layers_release.tcl
 # The abutment jumpers are drawn as fixed M5 wires ahead of detailed
 # routing. Drawn before global routing, they stopped its antenna repair
 # (ANT-0008).

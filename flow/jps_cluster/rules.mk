@@ -16,7 +16,7 @@ CLUSTER_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(CLUSTER_CORES) \
 	DONT_USE_CELLS='$(CLUSTER_DONT_USE)'
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final cluster-clean
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-clean
 
 $(CLUSTER_WORK)/jps_engine_ports.sv: rtl/engine/jps_engine.sv flow/jps_cluster/engine_ports.py
 	mkdir -p $(CLUSTER_WORK)
@@ -41,6 +41,9 @@ cluster-place: cluster-floorplan
 cluster-cts: cluster-place
 	$(CLUSTER_FLOW_MAKE) cts
 
+cluster-grt: cluster-cts
+	$(CLUSTER_FLOW_MAKE) grt
+
 cluster-route: cluster-cts
 	$(CLUSTER_FLOW_MAKE) route
 
@@ -58,7 +61,8 @@ cluster-eco: $(CLUSTER_ECO_RESULTS)/6_final.gds
 # Round one repairs slew, capacitance and hold and routes every signal wire
 # again; round two, in a session of its own, repairs slew and capacitance on
 # round one's extraction and routes only the nets that it changed.
-$(CLUSTER_ECO_RESULTS)/6_1_eco1.odb: $(CLUSTER_RESULTS)/6_final.odb flow/jps_cluster/cluster_eco.tcl flow/jps_cluster/clock_ndr.tcl constraints/jps_cluster.sdc
+$(CLUSTER_ECO_RESULTS)/6_1_eco1.odb: $(CLUSTER_RESULTS)/6_final.odb flow/jps_cluster/cluster_eco.tcl flow/jps_cluster/route_rules.tcl \
+    flow/jps_cluster/clock_ndr.tcl flow/jps_cluster/bus_layers.tcl flow/jps_cluster/bus_layers_release.tcl constraints/jps_cluster.sdc
 	mkdir -p $(CLUSTER_ECO_RESULTS) $(CLUSTER_WORK)/logs/asap7/jps_cluster/eco $(CLUSTER_WORK)/reports/asap7/jps_cluster/eco
 	$(CLUSTER_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/jps_cluster/cluster_eco.tcl \
 	  CLUSTER_ECO_SOURCE=$(CURDIR)/$(CLUSTER_RESULTS) RUN_LOG_NAME_STEM=6_eco
