@@ -765,6 +765,7 @@ def main():
             allowed = layers_of[segment]
             allowed_text = "/".join(sorted(allowed, key=lambda layer: int(layer[1:])))
             totals = defaultdict(int)
+            stray = defaultdict(int)
             off_layer, unrouted = [], []
             farthest = 0
             for path in segment_nets[segment]:
@@ -772,7 +773,7 @@ def main():
                 away = []
                 for net in path:
                     pieces = guide_pieces(net) if args.guides else wire_pieces(net)
-                    if not pieces:
+                    if not pieces if args.guides else net.getWire() is None:
                         unrouted.append(net.getName())
                     for layer, box in pieces:
                         totals[layer] += piece_length(box)
@@ -781,6 +782,7 @@ def main():
                         if within(box, pins, reach):
                             farthest = max(farthest, piece_length(box))
                         else:
+                            stray[layer] += piece_length(box)
                             away.append(f"{layer} {piece_length(box) / units:.2f} um at "
                                         f"({box[0] / units:.2f}, {box[1] / units:.2f})")
                 if away:
@@ -788,7 +790,7 @@ def main():
             total = sum(totals.values())
             shares = ", ".join(f"{layer} {100 * length / total:.0f}%" for layer, length in
                                sorted(totals.items(), key=lambda item: int(item[0][1:])) if length) if total else "no wire"
-            print(f"{segment}: {len(segment_nets[segment])} runs, {shares}, "
+            print(f"{segment}: {len(segment_nets[segment])} runs, {total / units:.0f} um, {shares}, "
                   f"{len(segment_nets[segment]) - len(off_layer)} within {allowed_text}"
                   + (f" (longest piece below them beside a pin {farthest / units:.2f} um)" if farthest else ""))
             if not segment_nets[segment]:
@@ -796,7 +798,8 @@ def main():
             if unrouted:
                 fail(f"{segment}: {len(unrouted)} nets have no {'guides' if args.guides else 'wires'}, first {unrouted[:3]}")
             if off_layer:
-                fail(f"{segment}: {len(off_layer)} runs leave {allowed_text} away from their pins, first {off_layer[:3]}")
+                strays = ", ".join(f"{layer} {length / units:.2f} um" for layer, length in sorted(stray.items()))
+                fail(f"{segment}: {len(off_layer)} runs leave {allowed_text} away from their pins ({strays}), first {off_layer[:3]}")
 
     if failures:
         print(f"bus_plan: FAIL, {len(failures)} disagreements with the bus plan")
