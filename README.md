@@ -71,6 +71,25 @@ on other layouts, with a repeatable engine; no release has been marked on
 them. The layout pictures in runs/ (`jps_cluster_route.png`,
 `jps_engine_route.png`, `make pictures`) are of run 10's layouts.
 
+## Release 1.0.1
+
+**Release 1.0.1** is marked on commit 429f51e, whose layouts are run 10's
+(2ca2f7d onward changes the README and runs/ only). In run 10's clone, moved
+to 429f51e with the locked limits beside it, `signoff run --release` on both
+levels and `make handoff` gave (runs/r22_release_1_0_1.rst):
+
+```
+SIGNOFF PASS jps_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS jps_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+handoff: PASS, views in build/handoff
+```
+
+`lock` was judged and passed at both levels. The hand-off of 429f51e has the
+faults that the review of release 1.0 found (design review, rows R18 and
+R19): its provenance check passes without a report, and its Liberty views
+carry no on-chip variation (up to 26.9 ps optimistic in hold at SS against
+the engine's own netlist). Release 1.0 stays as described above.
+
 ## Targets and measured results
 
 Figures are from run 10 (`make signoff` in a fresh clone of 7674f46,
