@@ -707,6 +707,46 @@ cell, and ``bar_advance`` at FF, 15.2 ps after the reference arrival. Every
 flat path met setup (+29.0 ps at SS) and hold (+4.6 ps at FF) in that run
 (runs/ record 14).
 
+Input edges
+^^^^^^^^^^^
+
+Each data input is also budgeted an edge. The engine is closed for the
+slowest edge that the top may give the input, and its views limit the pin to
+that edge with ``max_transition``, so the top's repair buffers any net that
+would go beyond it. We chose this over closing the engine for one worst edge
+on every input, because the groups differ by a factor of five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Port group
+     - Edge budget
+     - Measured on run 10 (top on its views, SS)
+   * - ``bc_in_*``
+     - 320 ps
+     - 319.6 ps at row 0 (strip), 100.3 ps at rows 1 to 3
+   * - ``res_in_valid``, ``res_in_data``
+     - 200 ps
+     - 164.3 ps
+   * - ``res_out_ready``
+     - 80 ps
+     - 53.9 ps
+   * - ``rst_n``, ``bar_advance``, ``scan_in``, ``scan_en``, ``test_mode``,
+       ``engine_id``
+     - 60 ps
+     - 33.0 ps
+
+The broadcast budget is the kit's own transition limit. A lower one made the
+top buffer 422 nets under the strip in an earlier trial, and global routing
+overflowed. The layout flow gives the inputs these edges (the flow mode of the
+engine's constraints, ``input_edges``), and hold is closed for a 10 ps edge.
+Sign-off times the engine with a ``BUFx4_ASAP7_75t_R`` at every input, which
+the sign-off limits require. The views' check tables run from 5 ps to each
+budget, and ``make check-views`` compares them with the netlist at 10 ps and
+at the budget. Flat timing reports the edges at the engines' first cells for
+each bus and row.
+
 The port budgets of the cluster itself, which the chip sees, are given in
 *Integration notes for the jump-diffusion path-stepper cluster*.
 

@@ -28,6 +28,7 @@ $(ENGINE_VIEWS_DIR)/views.stamp: $(ENGINE_VIEW_INPUTS)
 	  else cp $$file $(ENGINE_VIEWS_DIR)/$$file; echo "engine_views: $$file written"; fi; \
 	done
 	@grep -h '^engine_views: [A-Z][A-Z],' $(ENGINE_VIEWS_DIR)/views_??.log
+	@rm -rf $(ENGINE_VIEW_STAGING)
 	@touch $@
 
 # Output arcs are measured in a session per load, and the checks and the
