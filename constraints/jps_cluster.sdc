@@ -97,10 +97,10 @@ if {[llength $typical_only]} {
 # cell derate above, which the global derate then gives back. A view has one
 # delay arc per edge, so its early arrivals come from an early derate on the
 # view cells. Each view's comment gives the largest one that keeps every
-# early arrival at or before the engine's own (0.8943 at SS, 0.8968 at TT and
-# 0.9027 at FF on run 10's engine), and 0.89 covers all three. This is the
-# only derate that the view cells take beyond the global one; make
-# check-views times the rule against the engine netlist at every corner.
+# early arrival at or before the engine's own, and 0.89 covers the three
+# corners (0.8934 at SS is the smallest so far). This is the only derate that
+# the view cells take beyond the global one; make check-views times the rule
+# against the engine netlist at every corner.
 set engine_views [get_lib_cells -quiet */jps_engine]
 if {[llength $engine_views]} {
   set_timing_derate -early 0.89 -cell_delay $engine_views

@@ -164,8 +164,8 @@ transition or, for an output, the load:
 - A view has one delay arc per edge. Early arrivals therefore come from an
   early cell derate on the view's cell, and the library comment of each view
   gives the largest value that keeps every early arrival at or before the
-  netlist's. The cluster sets 0.89 on the engine views (it covers 0.8943 at
-  SS, 0.8968 at TT and 0.9027 at FF on run 10's engine). A chip sets the value
+  netlist's. The cluster sets 0.89 on the engine views (it covers 0.8934 at
+  SS, 0.8970 at TT and 0.9025 at FF on the engine of scratch run 11). A chip sets the value
   from each cluster view's comment on the cluster's cell, and no other derate
   beyond its global one.
 - An output's load index includes the view pin's own capacitance, which is the
