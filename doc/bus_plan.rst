@@ -336,23 +336,25 @@ Results
 The check ``make check-bus-plan`` holds the engine abstract, the engine's
 routed database and the routed top to this document. It counts the stations in
 the netlists (all but the merge), traces every latency above register by
-register, and reads the pin layers from the abstract and the wire layers from
-the routed top. The figures below are from the clean-checkout ``make signoff`` of commit
-7debe1d (its step ``check-bus-plan``, which passed), with v4 (commit
-``ca9c92c``, build/checks_busdev/bus_plan) for comparison.
+register, and reads the pin layers from the abstract and the wire layers of
+each segment from the routed top (``BUS_PLAN_ARGS=--guides`` reads the guides
+of a globally routed top instead). The figures below are from the final top of
+run 10 (clean-checkout ``make signoff`` of 7674f46), which the flow built
+before it set the layers of this document, and from a scratch build of the top
+with those layers on run 10's engine (runs/ record 18).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 33 33
 
    * - Item
-     - v4
-     - 7debe1d
+     - run 10
+     - layers set (scratch top)
    * - feedthroughs and latencies
      - as in the tables above
      - as in the tables above
    * - stations
-     - broadcast heads merged
+     - as in the table above
      - as in the table above
    * - barrier round trip
      - 4 edges
@@ -361,16 +363,29 @@ the routed top. The figures below are from the clean-checkout ``make signoff`` o
      - 950 of 950
      - 950 of 950
    * - row-gap jumpers on M5 alone
-     - 2,550 of 2,556
      - 2,556 of 2,556
-   * - strip wiring (1,048 runs)
-     - M2 21%, M3 14%, M4 33%, M5 11%, M6 21%
-     - M2 19%, M3 15%, M4 30%, M5 10%, M6 26%
+     - 2,556 of 2,556
+   * - strip result wiring (784 runs)
+     - M2 12%, M3 38%, M4 23%, M5 26%
+     - M2 1%, M3 6%, M4 33%, M5 58%, M6 1%
    * - spine wiring (24 runs)
      - M2 7%, M3 90%, M4 3%
-     - M2 6%, M3 91%, M4 3%
+     - M3 1%, M4 9%, M5 89%, M6 1%
+   * - runs on their layers, global-routing guides
+     - strip 189, spine 0
+     - strip 784, spine 24
+   * - runs on their layers, routed top
+     - strip 233, spine 0
+     - strip 725, spine 17
 
-On v4 the check failed in two places, both fixed since. Synthesis had merged
+On the scratch top every run keeps to its layers in global routing. The
+detailed router follows the guides but has no per-net layer range, and it left
+short pieces below M4 away from the pins on 7 spine runs (0.72 um of M3 in
+all) and 59 strip result runs (25.6 um of M3 and 4.3 um of M2), so the
+routed top fails the check.
+
+On v4 (commit ``ca9c92c``, build/checks_busdev/bus_plan) the check failed in
+two places, both fixed since. Synthesis had merged
 the two heads' ``out_valid`` flip-flops, so ``g_head[1].u_head.out_valid``
 drove ``bc_in_valid`` of both row 0 engines; the flow now keeps both. Six
 jumpers of the west column left M5: ``bc_in_data[137]``, ``bc_in_data[265]``

@@ -65,4 +65,6 @@ scratch flat              2ca2f7d   flat timing        +62.1   0.0    +2.6   n/a
 run 10, engine            7674f46   sign-off (PASS)    +10.2   0.0    +3.5   0         0      105.4 x 101.5 um  r16_clean_run_10.rst
 run 10, top               2ca2f7d   sign-off (PASS)    +66.2   0.0    +4.7   0         0      222.5 x 445.0 um  r16_clean_run_10.rst
 run 10, flat              2ca2f7d   flat timing        +62.1   0.0    +2.6   n/a       n/a    n/a               r16_clean_run_10.rst
+layer rule, global route  36d594a   global route       +123.2  0.0    +10.0  0         n/a    222.5 x 445.0 um  r18_bus_layers.rst
+layer rule, top           36d594a   sign-off, timing   +97.7   0.0    +2.4   0         0      222.5 x 445.0 um  r18_bus_layers.rst
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================

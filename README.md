@@ -78,12 +78,13 @@ fast-forwarded to 2ca2f7d during the run; record runs/r16_clean_run_10.rst;
 the run folders `build/signoff/jps_engine`, `jps_cluster` and `build/checks`
 of that clone) unless a row says otherwise. Release 1.0 rests on run 8's
 layouts, whose figures are in runs/r14_budgets_and_trunk.rst. Every target
-below is met and `signoff/pending` is empty. Open (see Open items): run 10's
-clone was fast-forwarded twice during the run, so no `make signoff` of one
-unchanged commit has passed yet; no release was marked on run 10's layouts
-(`signoff run --release` and `make handoff` not run on them); the engine's
-setup (+10.2 ps) and flat hold inside an engine (+2.6 ps) are thin; the spine
-runs on M3 against the planned M5 and M7.
+below is met but the bus plan's layers, which `signoff/pending` carries.
+Open (see Open items): run 10's clone was fast-forwarded twice during the
+run, so no `make signoff` of one unchanged commit has passed yet; no release
+was marked on run 10's layouts (`signoff run --release` and `make handoff`
+not run on them); the engine's setup (+10.2 ps) and flat hold inside an
+engine (+2.6 ps) are thin; run 10's spine runs on M3 against the planned M4
+to M7, which the flow now sets but no `make signoff` has built yet.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -103,7 +104,7 @@ runs on M3 against the planned M5 and M7.
 | Static IR drop, sum of levels | at most 3% per rail | VDD 2.03%, VSS 1.79% (`check-ir-sum`) |
 | Power at the workload | (reported) | 341.7 mW in all, 42.6 mW an engine (estimate, SRAMs at 3 mW) |
 | DRC, LVS | no error beyond a stock block's | pass at both levels |
-| Bus plan against the layout | as planned | pass: 2,556 jumpers on M5 alone (`check-bus-plan`) |
+| Bus plan against the layout | as planned | stations, latencies and 2,556 jumpers on M5 alone pass; layers fail: run 10's spine 0 of 24 runs on M4 to M7, and on a scratch top with the layer rule 17 of 24 spine and 725 of 784 strip result runs, the rest with short pieces on M3 (`check-bus-plan`, runs/r18_bus_layers.rst) |
 | Timing exceptions | each with a reason, no same-clock path | 80 excepted endpoints, none same-clock (`check-exceptions`) |
 | Engine clock pins | within 10 ps | 1.7 ps at SS, 1.7 ps at TT, 1.8 ps at FF, late arrivals (`check-clock-skew`) |
 | Flat timing across both levels | no negative slack, budgets held | every path met: setup +62.1 ps at SS, hold +2.6 ps at FF (inside an engine), jumpers hold +49.9 ps or more; 257,047 nets with parasitics and none without; 4,319 boundary nets' wire capacitance equal to the two files' sum; every partition budget point held at every placement (tightest `res_out` at FF, 4.2 ps over its 40 ps point) |
@@ -118,8 +119,8 @@ paths and power through them are estimates, as are the power figures, which use
 
 ## Open items
 
-`signoff/pending` holds no row of the project's own. Weaknesses and
-deviations that are written down:
+`signoff/pending` holds one row of the project's own, `bus_plan_layers`.
+Weaknesses and deviations that are written down:
 
 - Run 10, the clean-checkout run that passed every step, was fast-forwarded
   twice while it ran (see Status): to the top's new ECO round-two script
@@ -144,9 +145,16 @@ deviations that are written down:
   the engine's couplings on the nets, so they are low, and were not
   measured again). The same nets lie close to the slew limit, which the
   top's second ECO round now holds.
-- The design document planned the spine runs on M5 and M7 and the strip's
-  result runs on M4 and M6; the flow sets no layers for them, and the spine
-  runs 90% on M3. The bus plan check holds the top's range only.
+- The spine runs and the strip's result runs are planned on M4 to M7
+  (vertical wire on M5 and M7, horizontal on M4 and M6). The global router
+  has a per-net layer range only for clock nets, so the flow types these nets
+  as clock nets while they are globally routed and as signal nets again
+  afterwards. On a scratch top with run 10's engine every run kept to its
+  layers in global routing, but the detailed router, which has no per-net
+  range, left short pieces on M3 and M2 away from the pins on 7 spine runs
+  (0.72 um in all) and 59 strip result runs (29.9 um), longest 2.05 um, so
+  `check-bus-plan` fails the routed top (runs/r18_bus_layers.rst). Run 10's
+  spine runs 90% on M3.
 - The engine views' one clock-to-output arc is the late one; the top's
   constraints give the engine views an early derate of 0.89 so that the top
   reads no engine output earlier than flat timing would
