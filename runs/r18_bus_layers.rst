@@ -171,8 +171,11 @@ by the same probe in the flow's mode (setup at SS, hold at the worse corner).
      - 33,025 / 12,643 um
 
 Before the ECO the flow's extracted worst setup was 19.7 ps below run 10's,
-and after it 31.4 ps above; the paths behind either figure were not looked
-at. The worst hold in both runs is ``scan_en`` into a flip-flop of the strip
+and after it 31.4 ps above. In both runs, before and after the ECO, the
+worst endpoint is ``g_engine[3].u_engine/scan_in[2]``, a scan run up the spine
+to the top row that has no layer of its own (arrival 1,438.0 and 1,457.1 ps
+before the ECO, 1,444.9 and 1,412.9 ps after), so these swings come from the
+routing of the spine's other nets, not from the planned runs' own delay. The worst hold in both runs is ``scan_en`` into a flip-flop of the strip
 in ``shift`` at FF (``_5887_`` in run 10, ``_5884_`` here), a port path whose
 nets the layer rule does not type; the 2.3 ps that it lost come from the
 strip's other routing, and which wire changed was not looked at. Sign-off was run with ``--only timing,routing``
@@ -219,6 +222,10 @@ What was not run
 ----------------
 
 The rest of the top's sign-off (function, logic, placement, macros, grid,
-power, IR and LVS), flat timing, the barrier round trip in netlist simulation and the scan
-shift simulation were not run on the scratch top, and no ``make signoff`` has
-run with the layer rule. The engine was run 10's and was not built again.
+power, IR and LVS), flat timing, the barrier round trip in netlist
+simulation and the scan shift simulation were not run on the scratch top,
+and no ``make signoff`` has run with the layer rule. The engine was run 10's
+and was not built again. Whether the resizer treats a net typed CLOCK
+differently during the global-route stage's repair was not examined: that
+repair inserted 6 buffers in 6 nets and 44 hold buffers against 10 in 7 and
+41 in run 10, and sign-off found no slew or capacitance violation.
