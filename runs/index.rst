@@ -72,4 +72,6 @@ flat hold probe, run 10   429f51e   flat timing        n/a     n/a    +2.6   n/a
 engine ECO, stub router   0a4cfbb   ECO (stub router)  n/a     n/a    n/a    n/a       n/a    105.4 x 101.5 um  r20_engine_eco_retry.rst
 engine ECO, run 10 copy   0a4cfbb   ECO (flow's STA)   +3.2    0.0    +5.8   n/a       0      105.4 x 101.5 um  r20_engine_eco_retry.rst
 engine ECO, attempt 2     0a4cfbb   ECO (flow's STA)   +3.2    0.0    +5.8   n/a       0      105.4 x 101.5 um  r20_engine_eco_retry.rst
+layer rule, global route  36d594a   global route       +123.2  0.0    +10.0  0         n/a    222.5 x 445.0 um  r18_bus_layers.rst
+layer rule, top           36d594a   sign-off, timing   +97.7   0.0    +2.4   0         0      222.5 x 445.0 um  r18_bus_layers.rst
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================
