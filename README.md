@@ -95,21 +95,12 @@ the engine's own netlist). Release 1.0 stays as described above.
 Figures are from run 10 (`make signoff` in a fresh clone of 7674f46,
 fast-forwarded to 2ca2f7d during the run; record runs/r16_clean_run_10.rst;
 the run folders `build/signoff/jps_engine`, `jps_cluster` and `build/checks`
-of that clone) unless a row says otherwise. Release 1.0 rests on run 8's
-layouts, whose figures are in runs/r14_budgets_and_trunk.rst. Every target
-below is met and `signoff/pending` is empty. Open (see Open items): run 10's
-clone was fast-forwarded twice during the run, so no `make signoff` of one
-unchanged commit has passed yet; no release was marked on run 10's layouts
-(`signoff run --release` not run on them, `make handoff` passed on copies of
-them); the engine's setup (+10.2 ps) and flat hold inside an engine (+2.6 ps)
-are thin; the spine runs on M3 against the planned M5 and M7.
-below is met but the bus plan's layers, which `signoff/pending` carries.
-Open (see Open items): run 10's clone was fast-forwarded twice during the
-run, so no `make signoff` of one unchanged commit has passed yet; no release
-was marked on run 10's layouts (`signoff run --release` and `make handoff`
-not run on them); the engine's setup (+10.2 ps) and flat hold inside an
-engine (+2.6 ps) are thin; run 10's spine runs on M3 against the planned M4
-to M7, which the flow now sets but no `make signoff` has built yet.
+of that clone), the layouts of release 1.0.1, unless a row says otherwise.
+Release 1.0 rests on run 8's layouts, whose figures are in
+runs/r14_budgets_and_trunk.rst. Scratch run 11 (Status) built the changes for
+release 1.1; rows that only it measures say so. Open (see Open items): no
+`make signoff` of one unchanged commit has passed yet; the bus plan's layers
+fail on the routed top; the engine's setup is thin.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -146,15 +137,29 @@ paths and power through them are estimates, as are the power figures, which use
 
 ## Open items
 
-`signoff/pending` holds one row of the project's own, `flat_views` (below).
-`signoff/pending` holds one row of the project's own, `bus_plan_layers`.
-Weaknesses and deviations that are written down:
+`signoff/pending` holds two rows of the project's own, `bus_plan_layers` and
+`flat_views` (below). Weaknesses and deviations that are written down:
 
-- Run 10, the clean-checkout run that passed every step, was fast-forwarded
-  twice while it ran (see Status): to the top's new ECO round-two script
-  before that round began, and to the recorded figures before the top's
-  sign-off. No `make signoff` of one commit, unchanged from start to end, has
-  passed since; runs 7 to 9 did not pass.
+- No `make signoff` of one commit, unchanged from start to end, has passed
+  yet, and release 1.1 is not marked. Run 10 was fast-forwarded twice while it
+  ran. Scratch run 11 (see Status) built its engine from 6d1d2ae and the rest
+  from c0c6ed9, with the dates of three engine inputs set back so that the
+  engine was not built again, and its engine's ECO ran the script of before
+  0a4cfbb.
+- The bus plan's layers (`bus_plan_layers`). The flow types the spine and
+  strip result runs as clock nets while they are globally routed, the only
+  per-net layer range of this router, and every run keeps to M4 to M7 in
+  global routing. The detailed router has no per-net range and leaves short
+  pieces on M3 and M2 (run 11's figures in Status; on the scratch top of
+  runs/r18_bus_layers.rst 83 pieces, the longest 2.05 um), so
+  `check-bus-plan` fails on the routed top and `make signoff` fails at that
+  step. The likely fix, routing these runs as fixed wires as the jumpers are,
+  has not been tried. If a later router changes how it reads a net's type,
+  only `check-bus-plan --guides` would show it.
+- Flat timing's boundary groups against the views (`flat_views`) failed on
+  run 10's views, which carried no on-chip variation (up to 36.0 ps, SS, top
+  to engine hold; runs/r19_flat_boundary.rst). The row stays until a run of
+  the views that carry the derates passes it (run 11's figures in Status).
 - The top's ECO round two meets the router's DRT-1231 (a pin without access
   point on a net the round did not touch) by starting the round again with
   that net routed as well (42e9703), and the engine's ECO does the same in
@@ -163,68 +168,39 @@ Weaknesses and deviations that are written down:
   pin; why that happened on the top's flop was not found. The engine's
   handling has been run only with a stub router, since the engine's ECO has
   never met the error.
-- Flat timing before 10fa215 (runs 5 to 9) read the nets that leave an
-  engine without the engine's coupling capacitances; its figures on those
-  nets were optimistic for setup and pessimistic for hold. Flat timing now
-  also compares each such net's wire capacitance with the sum of its parts in
-  the two files and fails on a difference (on run 9's layouts at SS: 4,317
-  nets, none differ; with the engine's file read as before, 1,426 differ).
-- Flat timing now also times the top against the engine views that its own
-  sign-off reads and fails when a view shows more than 5 ps more slack than
-  flat timing in a boundary group (top to engine, engine to top and engine
-  to engine, for setup and hold). On run 10's databases the views are optimistic
-  in hold at every corner and in engine-to-engine setup, by up to 36.0 ps
-  (SS, the same path in both sessions), so `flat-timing` as it now stands
-  fails there; it is listed in `signoff/pending`. The views carry no
-  on-chip variation, which accounts for about half of that path's gap
-  (runs/r19_flat_boundary.rst).
-- The edges at the engine bus inputs are reported by flat timing and not
-  judged (`FLAT_INPUT_EDGE_LIMIT` unset). On run 10 the east column's
-  broadcast inputs of row 0 reach the engine's first cells with a 322.5 ps
-  edge at SS, above the kit's default transition limit of 320 ps. The top's
-  own sign-off sees 319.6 ps at the same pin, and the engine's own sign-off
-  assumes a buffer-driven edge there. The views' setup and hold checks are
-  scalars taken with a sharp edge.
-- The design document planned the spine runs on M5 and M7 and the strip's
-  result runs on M4 and M6; the flow sets no layers for them, and the spine
-  runs 90% on M3. The bus plan check holds the top's range only.
-- Not judged by any check (found by probes): the broadcast inputs of row 0
-  reach the engines with 100 to 211 ps edges (trial v7, SS), while the engine
-  views' setup and hold checks are scalars taken with a sharp edge; flat
-  timing sees those paths and meets them (those edges were measured without
-  the engine's couplings on the nets, so they are low, and were not
-  measured again). The same nets lie close to the slew limit, which the
-  top's second ECO round now holds.
-- The spine runs and the strip's result runs are planned on M4 to M7
-  (vertical wire on M5 and M7, horizontal on M4 and M6). The global router
-  has a per-net layer range only for clock nets, so the flow types these nets
-  as clock nets while they are globally routed and as signal nets again
-  afterwards. On a scratch top with run 10's engine every run kept to its
-  layers in global routing, but the detailed router, which has no per-net
-  range, left short pieces on M3 and M2 away from the pins on 7 spine runs
-  (0.72 um in all) and 59 strip result runs (29.9 um), longest 2.05 um, so
-  `check-bus-plan` fails the routed top (runs/r18_bus_layers.rst). Run 10's
-  spine runs 90% on M3.
-- The engine views' one clock-to-output arc is the late one; the top's
-  constraints give the engine views an early derate of 0.89 so that the top
-  reads no engine output earlier than flat timing would
-  (runs/r11_constraints_and_checks.rst). `make check-view-derate`
-  (flow/views/early_ratio.tcl) measures the engine's own early and late
-  arrivals at every output without derates, one corner a session, and fails
-  when the views' derate exceeds what the smallest ratio allows. On the
-  engine of 5f9e9c1 (the scratch build and run 10, the same files;
-  runs/r16_clean_run_10.rst) the
-  smallest early/late ratio is 0.9450 at SS, 0.9470 at TT and 0.9527 at FF
-  (all at `res_out_data[192]` rising), so the derate may be at most 0.8978,
-  0.8996 and 0.9050: 0.89 holds with under 1% to spare at SS. It is not part
-  of `make signoff` yet, and the engine ECO does not look at it.
-- The engine's setup margin is thin (+10.2 ps at SS in run 10, +5.9 ps in
-  run 8, +8.4 ps in run 9, +1.7 ps in run 5); its hold is +3.5 ps alone and
-  +2.6 ps inside the flat session (FF, run 10).
-- The flow's makefiles are driven by file dates: rerunning `make signoff` in a
-  build folder rewrites the engine views, and their new dates make the top's
-  flow start again from its floorplan (seen in run 8 and in the scratch
-  build beside run 10). A clean checkout is not affected.
+- The timing views are measured over the clock pin's transition (5 to 160 ps)
+  and the data pin's transition or the load, and checked against the netlist
+  at two clock edges (30 and 100 ps) and two data edges (10 ps and each pin's
+  limit). Between those points the tables are read by linear interpolation,
+  which the check does not judge. The timer keeps a port's first load on an
+  annotated net when `set_load` changes it again, so each output load is
+  measured in a session of its own (seven a corner).
+- A view has one clock-to-output arc per edge, and its early arrivals come
+  from one early derate on its cell. For the engine that is 0.89 (0.8934
+  allowed at SS in run 11); for the cluster the views' comments give about
+  0.68 at SS (a `ring_out` output whose early and late paths differ widely),
+  which makes a chip's hold checks on the cluster's outputs pessimistic. No
+  separate early view for `read_liberty -min` is written.
+- The engine's own sign-off drives every input from a BUFx4, which the
+  sign-off limits require, while its layout flow closes the inputs for the
+  top's edges (up to 320 ps). The slow edges are judged by the views' check
+  tables, the views check and flat timing, not by the engine's sign-off.
+- The top gives the engines' clock pins a 95 to 107 ps edge (run 10, SS),
+  through a wire past the last point that launch and capture share. Flat
+  timing derates that wire early for launch and late for capture, and the
+  engine's own run, which drives its clock from an ideal BUFx4, does not;
+  this is the cause of the flat hold inside an engine being 0.9 to 4.7 ps
+  below the engine's own (runs/r21_flat_hold_engine.rst). The engine's
+  constraints were not changed.
+- The engine's setup margin is thin (+13.1 ps at SS in run 11, +10.2 ps in
+  run 10, +5.9 ps in run 8).
+- The flow's makefiles follow file dates. The engine views are now written
+  to a staging folder and replace the old files only when their content
+  changed, so a second `make signoff` in a built folder after a change to
+  documents only rebuilds no layout; every other stage still follows dates,
+  so copied databases in a fresh clone (older than its scripts) are built
+  again (runs/r17_handoff_provenance.rst).
+- `make handoff` gives no views for a level whose run ends SIGNOFF OPEN.
 - The engine ECO's routing check reroutes the whole engine each time it
   finds a marker (the router in this version routes every net again when
   called a second time in a session), about 24 minutes a round.
