@@ -124,7 +124,7 @@ fail on the routed top; the engine's setup is thin.
 | Timing exceptions | each with a reason, no same-clock path | 80 excepted endpoints, none same-clock (`check-exceptions`) |
 | Engine clock pins | within 10 ps | 1.7 ps at SS, 1.7 ps at TT, 1.8 ps at FF, late arrivals (`check-clock-skew`) |
 | Flat timing across both levels | no negative slack, budgets held | every path met: setup +62.1 ps at SS, hold +2.6 ps at FF (inside an engine), jumpers hold +49.9 ps or more; 257,047 nets with parasitics and none without; 4,319 boundary nets' wire capacitance equal to the two files' sum; every partition budget point held at every placement (tightest `res_out` at FF, 4.2 ps over its 40 ps point) |
-| Engine views against flat timing | views no more optimistic | early derate 0.89 against 0.8978 allowed at SS (`check-view-derate`, run on run 10's engine after the run; not a step of `make signoff`) |
+| Views against the netlists | no arc more than 1 ps more optimistic | engine: at most 0.61 ps, 15,352 figures a corner and mode (`check-views` in scratch run 11); release 1.0's engine views up to 26.9 ps optimistic in hold (SS); cluster: see Status |
 | Boundary groups, views against flat | views at most 5 ps more slack than flat in any boundary group | **fail** on run 10's databases (`flat-timing` of d46d2ab, after the run): hold top to engine +36.0 ps more with the views at SS, +18.1 ps at FF; engine to engine hold +30.3 ps, setup +14.9 ps at SS (runs/r19_flat_boundary.rst) |
 | Edges at the engine bus inputs | (reported) | `bc_in` row 0 322.5 ps at SS and 262.5 ps at FF, rows 1 to 3 129.6 ps at SS; `res_in` 219.4 ps at SS (at the engine's own input cells, run 10) |
 | Scan shift through every chain | all chains | engine 4 of 4; cluster 36 of 36 (`scan-shift-cluster`) |
