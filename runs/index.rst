@@ -74,4 +74,8 @@ engine ECO, run 10 copy   0a4cfbb   ECO (flow's STA)   +3.2    0.0    +5.8   n/a
 engine ECO, attempt 2     0a4cfbb   ECO (flow's STA)   +3.2    0.0    +5.8   n/a       0      105.4 x 101.5 um  r20_engine_eco_retry.rst
 layer rule, global route  36d594a   global route       +123.2  0.0    +10.0  0         n/a    222.5 x 445.0 um  r18_bus_layers.rst
 layer rule, top           36d594a   sign-off, timing   +97.7   0.0    +2.4   0         0      222.5 x 445.0 um  r18_bus_layers.rst
+release 1.0.1, engine     429f51e   sign-off (PASS)    +10.2   0.0    +3.5   0         0      105.4 x 101.5 um  r22_release_1_0_1.rst
+release 1.0.1, top        429f51e   sign-off (PASS)    +66.2   0.0    +4.7   0         0      222.5 x 445.0 um  r22_release_1_0_1.rst
+scratch run 11, engine    6d1d2ae   sign-off (PASS)    +13.1   0.0    +5.5   0         0      105.4 x 101.5 um  r23_scratch_run_11.rst
+scratch run 11, top ECO   c0c6ed9   ECO (lost)         +103.5  n/a    +8.3   0         n/a    222.5 x 445.0 um  r23_scratch_run_11.rst
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================
