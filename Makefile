@@ -5,6 +5,16 @@ OPENROAD  ?= openroad
 PYTHON    ?= python3
 NUM_CORES := 6
 
+# Stages follow content, not dates: before make reads a rule, every file of
+# the repository whose content is the one last seen gets that content's date
+# back (flow/scripts/content_dates.py). Sub-makes skip it.
+ifeq ($(MAKELEVEL),0)
+CONTENT_DATES := $(shell $(PYTHON) flow/scripts/content_dates.py build/content_dates.tsv 2>&1)
+ifneq ($(.SHELLSTATUS),0)
+$(error $(CONTENT_DATES))
+endif
+endif
+
 .PHONY: engine-synth engine-outline engine-floorplan engine-gpl engine-place \
         engine-cts engine-route engine-final
 

@@ -3,14 +3,17 @@
 CI_OUT         ?= build/ci
 ENGINE_GPL_ODB  = build/jps_engine/results/asap7/jps_engine/base/3_3_place_gp.odb
 
-.PHONY: check check-model check-function check-engine-gpl check-early
+.PHONY: check check-model check-content-dates check-function check-engine-gpl check-early
 
-check: check-model check-function check-engine-gpl check-early
+check: check-model check-content-dates check-function check-engine-gpl check-early
 
 check-model:
 	python3 tests/test_model.py
 	python3 tests/gen_cases.py --out $(CI_OUT)/cases
 	diff -r tests/cases $(CI_OUT)/cases
+
+check-content-dates:
+	python3 tests/test_content_dates.py
 
 check-function:
 	signoff run signoff/jps_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
