@@ -231,9 +231,11 @@ the jump-diffusion path-stepper cluster* (interface).
      - medium
      - The engine's ECO restarts in a new session with the pins' nets routed
        again, as the top's does. The engine views are written to a staging
-       folder and replace the old files only when their content changed.
-       ``make run-excerpts`` writes each level's and flat timing's worst
+       folder and replace the old files only when their content changed,
+       and before make reads a rule every repository file whose content was
+       seen before gets that content's date back, so that every stage
+       follows content. ``make run-excerpts`` writes each level's and flat timing's worst
        paths. The flat hold loss is the top's clock wire to the engine pin,
        which is derated and lies past the last common point.
-     - runs/r20_engine_eco_retry.rst, runs/r21_flat_hold_engine.rst and
-       the run record of the release build
+     - runs/r20_engine_eco_retry.rst, runs/r21_flat_hold_engine.rst,
+       ``make check-content-dates`` and the run record of the release build

@@ -194,12 +194,14 @@ paths and power through them are estimates, as are the power figures, which use
   constraints were not changed.
 - The engine's setup margin is thin (+13.1 ps at SS in run 11, +10.2 ps in
   run 10, +5.9 ps in run 8).
-- The flow's makefiles follow file dates. The engine views are now written
-  to a staging folder and replace the old files only when their content
-  changed, so a second `make signoff` in a built folder after a change to
-  documents only rebuilds no layout; every other stage still follows dates,
-  so copied databases in a fresh clone (older than its scripts) are built
-  again (runs/r17_handoff_provenance.rst).
+- Stages follow content, not dates (c26870c): before make reads a rule, every
+  file of the repository whose content equals the one last seen gets that
+  content's date back (flow/scripts/content_dates.py, manifest
+  `build/content_dates.tsv`), and the engine views replace the old files only
+  when their content changed. Files outside the repository (the kit, the
+  tools) still follow their dates, and a build folder without the manifest
+  takes the files' present dates as they are. `make check-content-dates` tests
+  the script on a small makefile (and fails on a copy that restores no date).
 - `make handoff` gives no views for a level whose run ends SIGNOFF OPEN.
 - The engine ECO's routing check reroutes the whole engine each time it
   finds a marker (the router in this version routes every net again when
@@ -264,7 +266,8 @@ the layout pictures in `runs/`.
 ## Test command
 
 `make check` is what CI runs (`.ci/run`): the model's self-test and a check
-that the cases regenerate identically, `signoff run signoff/jps_cluster.toml
+that the cases regenerate identically, the test of the content-date
+script (`make check-content-dates`), `signoff run signoff/jps_cluster.toml
 --only lock,design,bench,coverage,mutants`, the engine flow through global
 placement with its stage and floorplan checks, and `signoff run --early` on
 both levels.
