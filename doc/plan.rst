@@ -700,12 +700,12 @@ instance and port group it takes the earliest data change at the engine's own
 load or driving cells, less that instance's reference arrival, against the
 design point, and the worst setup and hold slack of the flat paths through the
 group's pins. Its summary gives the worst margin over the eight placements at
-SS and FF. In the clean-checkout ``make signoff`` of 7944c44 every group
-held its design point at every placement, at SS and FF and in both modes; the
-tightest were ``res_out`` at FF, 3.4 ps over the 40 ps point at the driving
-cell, and ``bar_advance`` at FF, 15.2 ps after the reference arrival. Every
-flat path met setup (+29.0 ps at SS) and hold (+4.6 ps at FF) in that run
-(runs/ record 14).
+SS and FF. In run 12 (the ``make signoff`` of c26870c, runs/ record 24)
+every group held its design point at every placement, at SS, TT and FF and in
+both modes; the tightest were ``res_out`` at FF, 3.8 ps over the 40 ps point
+at the driving cell, and ``bar_advance`` at FF, 14.7 ps after the reference
+arrival. Every flat path met setup (+103.6 ps at SS) and hold (+2.9 ps at FF)
+in that run.
 
 Input edges
 ^^^^^^^^^^^
@@ -736,6 +736,10 @@ on every input, because the groups differ by a factor of five.
        ``engine_id``
      - 60 ps
      - 33.0 ps
+
+In run 12 the views sessions of flat timing measured 246.2 ps at row 0 and
+124.8 ps at rows 1 to 3 on ``bc_in_*``, and 159.8 ps on ``res_in_*`` (SS, at
+the pins); the other groups were not measured in that run.
 
 The broadcast budget is the kit's own transition limit. A lower one made the
 top buffer 422 nets under the strip in an earlier trial, and global routing
