@@ -188,7 +188,11 @@ the jump-diffusion path-stepper cluster* (interface).
        gives (Integration notes, section Timing views and on-chip variation).
      - ``make check-views`` and ``check-views-cluster`` (fail beyond 1 ps),
        in ``make handoff`` and ``make signoff``; flat timing's boundary
-       groups against the views (fail beyond 5 ps)
+       groups against the views (fail beyond 5 ps). Run 12 (runs/
+       r24_release_1_1.rst): engine views within 0.56 ps; flat boundary
+       groups within 2.0 ps except engine-to-engine setup at TT and FF
+       (5.5 and 7.3 ps, still open); cluster views up to 1.35 ps
+       optimistic, so ``check-views-cluster`` fails (still open)
    * - R19
      - ``make handoff`` passed without a signed-off run: a missing report
        exited 0, the verdict was never read, and the SPEF fell back to an
@@ -221,7 +225,9 @@ the jump-diffusion path-stepper cluster* (interface).
      - medium
      - The flow gives each segment of the bus plan its layers for global
        routing, and ``check-bus-plan`` holds each segment to its own layers.
-     - ``check-bus-plan`` (fails on run 10's top)
+     - ``check-bus-plan`` (fails on run 10's top; on run 12's top it still
+       fails on short pieces below M4 that the detailed router leaves, runs/
+       r24_release_1_1.rst, still open)
    * - R22
      - The build did not repeat: a DRT-1231 in the engine's ECO stopped the
        run, and ``make signoff`` again in a built folder rewrote the engine
@@ -238,4 +244,5 @@ the jump-diffusion path-stepper cluster* (interface).
        paths. The flat hold loss is the top's clock wire to the engine pin,
        which is derated and lies past the last common point.
      - runs/r20_engine_eco_retry.rst, runs/r21_flat_hold_engine.rst,
-       ``make check-content-dates`` and the run record of the release build
+       ``make check-content-dates`` and runs/r24_release_1_1.rst (paths in
+       runs/r24_release_1_1_paths.txt)

@@ -7,7 +7,7 @@ Placement figures have ideal clocks and estimated parasitics. The record of
 each run is the file named in the last column. The layout pictures of the
 placed levels are jps_engine_place.png (run R02) and jps_cluster_place.png
 (run R03), of the routed levels jps_engine_route.png and jps_cluster_route.png
-(written by ``make pictures`` from the final GDS of run 10, record R16). Routed figures are sign-off's, with
+(written by flow/pictures/gds_image.py, the ``make pictures`` rule, from the final GDS of run 12, record R24). Routed figures are sign-off's, with
 extracted parasitics.
 
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================
@@ -78,4 +78,11 @@ release 1.0.1, engine     429f51e   sign-off (PASS)    +10.2   0.0    +3.5   0  
 release 1.0.1, top        429f51e   sign-off (PASS)    +66.2   0.0    +4.7   0         0      222.5 x 445.0 um  r22_release_1_0_1.rst
 scratch run 11, engine    6d1d2ae   sign-off (PASS)    +13.1   0.0    +5.5   0         0      105.4 x 101.5 um  r23_scratch_run_11.rst
 scratch run 11, top ECO   c0c6ed9   ECO (lost)         +103.5  n/a    +8.3   0         n/a    222.5 x 445.0 um  r23_scratch_run_11.rst
+run 12, engine            c26870c   sign-off (PASS)    +11.9   0.0    +0.1   0         0      105.4 x 101.5 um  r24_release_1_1.rst
+run 12, top               c26870c   sign-off (record)  +105.7  0.0    +2.9   0         0      222.5 x 445.0 um  r24_release_1_1.rst
+run 12, flat              c26870c   flat timing        +103.6  0.0    +2.9   n/a       n/a    n/a               r24_release_1_1.rst
+run 12, top --record      c7edab5   sign-off (PASS)    +105.7  0.0    +2.9   0         0      222.5 x 445.0 um  r24_release_1_1.rst
+run 12, engine --release  5ab5cbf   sign-off (PASS)    +11.9   0.0    +0.1   0         0      105.4 x 101.5 um  r24_release_1_1.rst
+run 12, top --release     5ab5cbf   sign-off (PASS)    +105.7  0.0    +2.9   0         0      222.5 x 445.0 um  r24_release_1_1.rst
+run 12, hand-off          5ab5cbf   hand-off (FAIL)    n/a     n/a    n/a    n/a       n/a    222.5 x 445.0 um  r24_release_1_1.rst
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================

@@ -11,42 +11,44 @@ byte-wide register ring on its own clock gives status and error bits.
 
 ## Status
 
-Run 10, `make signoff` started in a fresh clone with `build/` a link to an
-empty folder under /var/cache (record runs/r16_clean_run_10.rst), gave SIGNOFF
-PASS on both levels with every project script passing:
+Run 12, `make signoff` of c26870c in a fresh clone with `build/` a link to an
+empty folder and the locked limits beside it, unchanged from start to end
+(record runs/r24_release_1_1.rst), ran from 14:21 to 18:54 UTC (4 h 33 min) on 2026-12-25:
 
 ```
-01 engine-final PASS, 4517 s           07 signoff-jps_cluster PASS, 1148 s
-02 check-utilization PASS, 3 s         07 signoff-jps_cluster_saturate PASS (only bench,gatesim), 206 s
-02 engine-views PASS, 120 s            08 check-bus-plan PASS, 3 s
-02 scan-shift-engine PASS, 229 s       09 scan-shift-cluster PASS, 1537 s
-02 signoff-jps_engine PASS, 581 s      12 check-clock-skew PASS, 14 s
-04 cluster-final PASS, 9643 s          12 check-ir-sum PASS, 0 s
-07 check-channels PASS, 2 s            12 flat-timing PASS, 677 s
-07 check-vt-share PASS, 3 s            13 check-exceptions PASS, 16 s
-16 reset-xcheck-netlist PASS, 256 s    17 barrier-trip PASS, 1007 s
+01 engine-final PASS, 5009 s           08 signoff-jps_cluster FAIL (record), 1523 s
+02 check-utilization PASS, 4 s         08 signoff-jps_cluster_saturate PASS (only bench,gatesim), 259 s
+02 engine-views PASS, 423 s            09 check-bus-plan FAIL, 2 s
+02 scan-shift-engine PASS, 298 s       10 scan-shift-cluster PASS, 2104 s
+02 signoff-jps_engine PASS, 603 s      13 check-clock-skew PASS, 17 s
+05 cluster-final PASS, 7300 s          13 check-ir-sum PASS, 0 s
+06 check-views PASS, 95 s              13 flat-timing FAIL, 1060 s
+08 check-channels PASS, 1 s            14 check-exceptions PASS, 16 s
+08 check-vt-share PASS, 4 s            15 handoff FAIL, 1 s
+18 reset-xcheck-netlist PASS, 277 s    19 barrier-trip PASS, 1285 s
 
-SIGNOFF PASS jps_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS jps_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
-make signoff: PASS, every step passed
+SIGNOFF PASS jps_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF FAIL jps_cluster (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+make signoff: FAIL, not every step passed
 ```
 
-It ran from 00:23 to 05:08 UTC (4 h 45 min). The clone was made of 7674f46 at 00:23 UTC on 2026-12-25 and fast-forwarded
-twice while the run went on, each time before any stage read a changed file:
-to 42e9703 at 02:39, during the top's first ECO round (the script of the
-second round, which then stopped on the router's DRT-1231 and routed clean in
-its second attempt), and to 2ca2f7d at 04:10, during the same round's route
-(runs/signoff.csv recorded from a scratch build of the same engine and top,
-read by the top's sign-off from 04:21). The engine, the top's round-one
-ECO database and the final top database came out the same, file for file, as
-in the scratch build. `lock` is not applicable in a clone without the locked
-limits beside it. A `make signoff` of one commit from start to end, without a
-change during the run, has not been made since.
+Both levels' layouts passed every sign-off check: the engine ended SIGNOFF
+PASS (29 passed, `lock` judged), and the top failed `record` alone, because
+its wire length (98,211 um against 93,242), cell area (1,360.3 um2 against
+1,312.1) and setup slack (+105.7 ps against +66.2) had moved from the
+figures of run 10 in runs/signoff.csv; `handoff` then failed on that
+verdict, as it must. The figures were recorded on run 12's layouts with
+`--record` (5ab5cbf), and the release runs below passed on that commit,
+while its hand-off failed the cluster view check (Release 1.1).
+Two project checks fail as listed misses: `check-bus-plan` (short pieces
+below M4 on the routed top, `bus_plan_layers`) and `flat-timing`'s boundary
+rule (engine-to-engine setup 5.5 ps at TT and 7.3 ps at FF more optimistic
+with the views than flat, against 5 ps, `flat_views`); every flat path
+meets timing (setup +103.6 ps at SS, hold +2.9 ps at FF).
 
-Run 9 (6f6be4c, runs/r15_clean_run_9.rst) had failed engine `routing`, the
-top's `levels` and `record`, and flat timing; the fixes (canonical engine
-netlist and the ECO's routing check in 5f9e9c1, the engine's couplings in
-flat timing in 10fa215 and 58f95c3) all ran in run 10.
+Run 10 (7674f46 fast-forwarded to 2ca2f7d during the run,
+runs/r16_clean_run_10.rst) is the run of release 1.0.1; runs 9 and 8
+are described in their records.
 
 ## Release 1.0
 
@@ -69,7 +71,8 @@ signoff` of the release commit from an empty build folder (run 9) gave
 another engine and failed. Run 10 (see Status) passed from a clean checkout
 on other layouts, with a repeatable engine; no release has been marked on
 them. The layout pictures in runs/ (`jps_cluster_route.png`,
-`jps_engine_route.png`, `make pictures`) are of run 10's layouts.
+`jps_engine_route.png`, the `make pictures` rule) are now of run 12's
+layouts (release 1.1).
 
 ## Release 1.0.1
 
@@ -90,23 +93,51 @@ R19): its provenance check passes without a report, and its Liberty views
 carry no on-chip variation (up to 26.9 ps optimistic in hold at SS against
 the engine's own netlist). Release 1.0 stays as described above.
 
+## Release 1.1 (not marked)
+
+Release 1.1 is **not marked**: its sign-off passes, but its hand-off fails
+the cluster view check. Its candidate is 5ab5cbf, whose layouts are run 12's
+(`make signoff` of c26870c; the commits after it change only documents,
+signoff/pending and runs/, runs/signoff.csv among them). The top's figures
+were recorded on run 12's layouts with `--record` (5ab5cbf), and in run 12's
+clone, moved to that commit with the locked limits beside it, the release
+runs and the hand-off gave (runs/r24_release_1_1.rst):
+
+```
+signoff run signoff/jps_engine.toml --release -j 4     19:15 to 19:33 UTC
+SIGNOFF PASS jps_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+signoff run signoff/jps_cluster.toml --release -j 8    19:15 to 19:41 UTC
+SIGNOFF PASS jps_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+make handoff HANDOFF_SIGNOFF=../release2               19:41 to 19:46 UTC
+check_gds: PASS (both levels); check_abstract: PASS (jps_cluster 358 signal pins, jps_engine 967)
+check-views: PASS, 6 sessions (engine views, at most 0.56 ps optimistic)
+check-views-cluster: FAIL, 0 of 6 sessions passed (cluster views up to 1.35 ps optimistic, limit 1 ps)
+```
+
+`lock` was judged and passed at both levels. The provenance check held every
+hand-off input to the two release reports (both SIGNOFF PASS). The cluster's
+views are 1.21 ps (SS), 1.35 ps (TT) and 1.31 ps (FF) more optimistic than
+its netlist in the late clock-to-output arcs of `scan_out[34]` and
+`m_axis_tlast` (6, 8 and 12 of about 5,140 figures a session over 1 ps); its
+other figures are within 1 ps. The cause was not examined (pending row
+`cluster_views`). Release 1.0.1 stays the last marked release.
+
 ## Targets and measured results
 
-Figures are from run 10 (`make signoff` in a fresh clone of 7674f46,
-fast-forwarded to 2ca2f7d during the run; record runs/r16_clean_run_10.rst;
-the run folders `build/signoff/jps_engine`, `jps_cluster` and `build/checks`
-of that clone), the layouts of release 1.0.1, unless a row says otherwise.
-Release 1.0 rests on run 8's layouts, whose figures are in
-runs/r14_budgets_and_trunk.rst. Scratch run 11 (Status) built the changes for
-release 1.1; rows that only it measures say so. Open (see Open items): no
-`make signoff` of one unchanged commit has passed yet; the bus plan's layers
-fail on the routed top; the engine's setup is thin.
+Figures are from run 12 (`make signoff` of c26870c, record
+runs/r24_release_1_1.rst; the run folders `build/signoff/jps_engine`,
+`jps_cluster` and `build/checks` of that clone), the layouts of release 1.1,
+unless a row says otherwise. Release 1.0 rests on run 8's layouts
+(runs/r14_budgets_and_trunk.rst) and release 1.0.1 on run 10's
+(runs/r16_clean_run_10.rst). Open (see Open items): the bus plan's layers
+fail on the routed top, the flat boundary rule fails in two setup groups at
+TT and FF, and the engine's hold and setup margins are thin.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 800 MHz | engine setup +10.2 ps, top +66.2 ps |
-| Hold at every corner and mode, 8 ps uncertainty | no negative slack | engine +3.5 ps, top +4.7 ps |
-| Clocks: tree, port skew, clock-pin slew | per sign-off | pass at both levels (top clock slew 36.6 ps, limit 60; port skew 30.9 ps) |
+| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 800 MHz | engine setup +11.9 ps, top +105.7 ps |
+| Hold at every corner and mode, 8 ps uncertainty | no negative slack | engine +0.1 ps (FF, the input budget of `bc_in_data[45]`), top +2.9 ps (FF shift) |
+| Clocks: tree, port skew, clock-pin slew | per sign-off | pass at both levels (top clock slew 44.4 ps, limit 60; port skew 33.4 ps; engine 51.1 ps and 26.2 ps) |
 | Slew and capacitance | per sign-off | pass at both levels |
 | Throughput `retire_pct`, 256-step workload | at least 95 | 97.3 |
 | Bench, coverage, mutants | all pass | pass (top: lines 99.6%, branches 98.7%, mutants 100%) |
@@ -115,18 +146,18 @@ fail on the routed top; the engine's setup is thin.
 | Outlines | engine 10,701.1 um2, top 99,018.8 um2 | 10,701.0 um2 and 99,018.7 um2 |
 | Engine starting utilization | 56% | 55.87% (`check-utilization`) |
 | Channels between partitions | at most 12 um | 11.688 um (`check-channels`) |
-| SLVT share | at most 32% of cells | engine 18.4%, top 7.4%, all levels 18.0% (`check-vt-share`) |
-| Static IR drop, each level | engine 0.8%, top 2.2% | 0.627%, 1.405% |
+| SLVT share | at most 32% of cells | engine 18.4%, top 7.0%, all levels 18.0% (`check-vt-share`) |
+| Static IR drop, each level | engine 0.8%, top 2.2% | engine 0.623% (VDD), 0.627% (VSS); top 1.405%, 1.163% |
 | Static IR drop, sum of levels | at most 3% per rail | VDD 2.03%, VSS 1.79% (`check-ir-sum`) |
 | Power at the workload | (reported) | 341.7 mW in all, 42.6 mW an engine (estimate, SRAMs at 3 mW) |
 | DRC, LVS | no error beyond a stock block's | pass at both levels |
-| Bus plan against the layout | as planned | stations, latencies and 2,556 jumpers on M5 alone pass; layers fail: run 10's spine 0 of 24 runs on M4 to M7, and on a scratch top with the layer rule 17 of 24 spine and 725 of 784 strip result runs, the rest with short pieces on M3 (`check-bus-plan`, runs/r18_bus_layers.rst) |
+| Bus plan against the layout | as planned | stations, latencies and 2,526 jumpers on M5 alone pass; layers fail: 19 of 24 spine and 722 of 784 strip result runs on M4 to M7, the rest with short pieces on M3 and M2 (`check-bus-plan`) |
 | Timing exceptions | each with a reason, no same-clock path | 80 excepted endpoints, none same-clock (`check-exceptions`) |
-| Engine clock pins | within 10 ps | 1.7 ps at SS, 1.7 ps at TT, 1.8 ps at FF, late arrivals (`check-clock-skew`) |
-| Flat timing across both levels | no negative slack, budgets held | every path met: setup +62.1 ps at SS, hold +2.6 ps at FF (inside an engine), jumpers hold +49.9 ps or more; 257,047 nets with parasitics and none without; 4,319 boundary nets' wire capacitance equal to the two files' sum; every partition budget point held at every placement (tightest `res_out` at FF, 4.2 ps over its 40 ps point) |
-| Views against the netlists | no arc more than 1 ps more optimistic | engine: at most 0.61 ps, 15,352 figures a corner and mode (`check-views` in scratch run 11); release 1.0's engine views up to 26.9 ps optimistic in hold (SS); cluster: see Status |
-| Boundary groups, views against flat | views at most 5 ps more slack than flat in any boundary group | **fail** on run 10's databases (`flat-timing` of d46d2ab, after the run): hold top to engine +36.0 ps more with the views at SS, +18.1 ps at FF; engine to engine hold +30.3 ps, setup +14.9 ps at SS (runs/r19_flat_boundary.rst) |
-| Edges at the engine bus inputs | (reported) | `bc_in` row 0 322.5 ps at SS and 262.5 ps at FF, rows 1 to 3 129.6 ps at SS; `res_in` 219.4 ps at SS (at the engine's own input cells, run 10) |
+| Engine clock pins | within 10 ps | 4.0 ps at SS, 3.4 ps at TT, 2.9 ps at FF, late arrivals (`check-clock-skew`) |
+| Flat timing across both levels | no negative slack, budgets held | every path met: setup +103.6 ps at SS, hold +2.9 ps at FF (shift, from a port), +3.7 ps inside an engine, jumpers hold +48.4 ps or more; 257,628 nets with parasitics and none without; 4,345 boundary nets' wire capacitance equal to the two files' sum; every partition budget point held at every placement (tightest `res_out` at FF, 3.8 ps over its 40 ps point) |
+| Views against the netlists | no arc more than 1 ps more optimistic | engine: at most 0.56 ps, 15,352 figures a corner in `func` (`check-views`); cluster: **fail**, up to 1.35 ps (TT, late clock-to-output of `scan_out[34]`), 6 to 12 of about 5,140 figures a session over 1 ps (`check-views-cluster` in `make handoff` of 5ab5cbf); release 1.0's engine views up to 26.9 ps optimistic in hold (SS, runs/r23_scratch_run_11.rst) |
+| Boundary groups, views against flat | views at most 5 ps more slack than flat in any boundary group | **fail** in two groups: engine to engine setup +5.5 ps at TT and +7.3 ps at FF (slack 834 and 898 ps); every SS group and every hold group within +2.0 ps (run 10's views without derates: +36.0 ps, runs/r19_flat_boundary.rst) |
+| Edges at the engine bus inputs | (reported) | flat, at the engine's own input cells: `bc_in` row 0 248.9 ps at SS and 227.0 ps at FF, rows 1 to 3 130.8 ps at SS; `res_in` 231.4 ps at SS (145 to 160 ps at the pins with the views, where the engine is closed for 320 and 200 ps) |
 | Scan shift through every chain | all chains | engine 4 of 4; cluster 36 of 36 (`scan-shift-cluster`) |
 | Four-state reset simulation | no unknown control output | pass on the top's final netlist (`reset-xcheck-netlist`) |
 | Barrier round trip, netlist simulation | at most 7 cycles | 4 cycles at every engine (`barrier-trip`) |
@@ -137,29 +168,38 @@ paths and power through them are estimates, as are the power figures, which use
 
 ## Open items
 
-`signoff/pending` holds two rows of the project's own, `bus_plan_layers` and
-`flat_views` (below). Weaknesses and deviations that are written down:
+`signoff/pending` holds three rows of the project's own, `bus_plan_layers`,
+`flat_views` and `cluster_views` (below). Weaknesses and deviations that are written down:
 
-- No `make signoff` of one commit, unchanged from start to end, has passed
-  yet, and release 1.1 is not marked. Run 10 was fast-forwarded twice while it
-  ran. Scratch run 11 (see Status) built its engine from 6d1d2ae and the rest
-  from c0c6ed9, with the dates of three engine inputs set back so that the
-  engine was not built again, and its engine's ECO ran the script of before
-  0a4cfbb.
+- Run 12, the `make signoff` of one unchanged commit, ended FAIL in four
+  steps: the top's sign-off on `record` alone (figures moved from run 10's,
+  then recorded with `--record`), the hand-off on that verdict, and the two
+  project checks below. Its layouts otherwise passed every check, and the
+  release runs passed on the recorded commit (Release 1.1).
+- The cluster's views (`cluster_views`) are up to 1.35 ps more optimistic
+  than the cluster's netlist in a few late clock-to-output figures
+  (`scan_out[34]`, `m_axis_tlast`), against the 1 ps rule, so `make handoff`
+  fails on release 1.1's runs and release 1.1 is not marked. Why these arcs
+  lose about 0.3 ps beyond the rule was not examined.
 - The bus plan's layers (`bus_plan_layers`). The flow types the spine and
   strip result runs as clock nets while they are globally routed, the only
   per-net layer range of this router, and every run keeps to M4 to M7 in
   global routing. The detailed router has no per-net range and leaves short
-  pieces on M3 and M2 (run 11's figures in Status; on the scratch top of
-  runs/r18_bus_layers.rst 83 pieces, the longest 2.05 um), so
+  pieces on M3 and M2: on run 12's top 5 of 24 spine runs (0.65 um of M3) and
+  62 of 784 strip result runs (41.9 um of M3, 2.2 um of M2), so
   `check-bus-plan` fails on the routed top and `make signoff` fails at that
   step. The likely fix, routing these runs as fixed wires as the jumpers are,
   has not been tried. If a later router changes how it reads a net's type,
   only `check-bus-plan --guides` would show it.
-- Flat timing's boundary groups against the views (`flat_views`) failed on
-  run 10's views, which carried no on-chip variation (up to 36.0 ps, SS, top
-  to engine hold; runs/r19_flat_boundary.rst). The row stays until a run of
-  the views that carry the derates passes it (run 11's figures in Status).
+- Flat timing's boundary groups against the views (`flat_views`). With the
+  views that carry the derates (run 12) every SS group and every hold group
+  is within 2.0 ps, but engine-to-engine setup through `res_in_data[165]`
+  has 5.5 ps more slack with the views at TT and 7.3 ps at FF, against the
+  5 ps rule (slack 834 and 898 ps). At that input cell the flat edge is 218
+  to 231 ps and the views' 145 to 160 ps at the pin; the views check compares
+  setup checks at 10 ps and at the pin's limit (200 ps) only, and whether the
+  gap is in the table between those points or in the edge was not examined.
+  Run 10's views, without derates, failed by 36.0 ps (runs/r19_flat_boundary.rst).
 - The top's ECO round two meets the router's DRT-1231 (a pin without access
   point on a net the round did not touch) by starting the round again with
   that net routed as well (42e9703), and the engine's ECO does the same in
@@ -167,7 +207,8 @@ paths and power through them are estimates, as are the power figures, which use
   none of a pin's access points lies in the routing window that holds the
   pin; why that happened on the top's flop was not found. The engine's
   handling has been run only with a stub router, since the engine's ECO has
-  never met the error.
+  never met the error. Run 12's top ECO did not meet it either (its second
+  round had nothing to repair).
 - The timing views are measured over the clock pin's transition (5 to 160 ps)
   and the data pin's transition or the load, and checked against the netlist
   at two clock edges (30 and 100 ps) and two data edges (10 ps and each pin's
@@ -176,8 +217,8 @@ paths and power through them are estimates, as are the power figures, which use
   annotated net when `set_load` changes it again, so each output load is
   measured in a session of its own (seven a corner).
 - A view has one clock-to-output arc per edge, and its early arrivals come
-  from one early derate on its cell. For the engine that is 0.89 (0.8934
-  allowed at SS in run 11); for the cluster the views' comments give about
+  from one early derate on its cell. For the engine that is 0.89 (0.8940
+  allowed at SS in run 12, 0.8934 in run 11); for the cluster the views' comments give about
   0.68 at SS (a `ring_out` output whose early and late paths differ widely),
   which makes a chip's hold checks on the cluster's outputs pessimistic. No
   separate early view for `read_liberty -min` is written.
@@ -192,8 +233,11 @@ paths and power through them are estimates, as are the power figures, which use
   this is the cause of the flat hold inside an engine being 0.9 to 4.7 ps
   below the engine's own (runs/r21_flat_hold_engine.rst). The engine's
   constraints were not changed.
-- The engine's setup margin is thin (+13.1 ps at SS in run 11, +10.2 ps in
-  run 10, +5.9 ps in run 8).
+- The engine's margins are thin: setup +11.9 ps at SS in run 12 (+13.1 ps in
+  run 11, +10.2 ps in run 10, +5.9 ps in run 8), and hold +0.1 ps at FF in
+  run 12 on the input budget of `bc_in_data[45]` (the flow's own figure after
+  its ECO was +2.6 ps, under its 10 ps target). Inside the engine, flat hold
+  is +3.7 ps at FF.
 - Stages follow content, not dates (c26870c): before make reads a rule, every
   file of the repository whose content equals the one last seen gets that
   content's date back (flow/scripts/content_dates.py, manifest
@@ -227,7 +271,8 @@ The abstracts are compared with the routed databases (pins, layers,
 obstructions), and the engine's Liberty with the engine's netlist and
 parasitics at its ports. The views are not committed. `make handoff` on copies
 of run 10's databases and sign-off folders ended `handoff: PASS`
-(runs/r17_handoff_provenance.rst). The chip team's notes are in *Integration notes for the
+(runs/r17_handoff_provenance.rst), before the view checks joined it. On the
+release runs of 5ab5cbf it fails `check-views-cluster` (Release 1.1). The chip team's notes are in *Integration notes for the
 jump-diffusion path-stepper cluster*.
 
 ## Layout of the repository
