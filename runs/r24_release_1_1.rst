@@ -291,6 +291,13 @@ clock edge. The early derates that the cluster views' comments give are
 cause of the 0.35 ps was not examined, and release 1.1 is not marked (pending
 row ``cluster_views``).
 
+Layout pictures
+---------------
+
+runs/jps_engine_route.png and runs/jps_cluster_route.png are drawn from run
+12's final GDS of each level by flow/pictures/gds_image.py with the arguments
+of the ``make pictures`` rule (committed in 5ab5cbf).
+
 What is open
 ------------
 

@@ -131,7 +131,9 @@ unless a row says otherwise. Release 1.0 rests on run 8's layouts
 (runs/r14_budgets_and_trunk.rst) and release 1.0.1 on run 10's
 (runs/r16_clean_run_10.rst). Open (see Open items): the bus plan's layers
 fail on the routed top, the flat boundary rule fails in two setup groups at
-TT and FF, and the engine's hold and setup margins are thin.
+TT and FF, the cluster views fail their check by up to 0.35 ps beyond
+its 1 ps limit (so `make handoff` fails and release 1.1 is not marked), and
+the engine's hold and setup margins are thin.
 
 | Target | Limit | Measured |
 |---|---|---|
