@@ -126,7 +126,7 @@ other figures are within 1 ps. The cause was not examined (pending row
 
 Figures are from run 12 (`make signoff` of c26870c, record
 runs/r24_release_1_1.rst; the run folders `build/signoff/jps_engine`,
-`jps_cluster` and `build/checks` of that clone), the layouts of release 1.1,
+`jps_cluster` and `build/checks` of that clone), the layouts of the release 1.1 candidate 5ab5cbf,
 unless a row says otherwise. Release 1.0 rests on run 8's layouts
 (runs/r14_budgets_and_trunk.rst) and release 1.0.1 on run 10's
 (runs/r16_clean_run_10.rst). Open (see Open items): the bus plan's layers
