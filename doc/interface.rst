@@ -397,8 +397,11 @@ domain and are read through two-flop synchronizers, so a read shows a change
 about three ``ring_clk`` cycles after the core makes it. A write to ``ERROR``
 or ``CONTROL`` is sent to the core domain by a request and acknowledge
 handshake with held data. ``STATUS`` bit 2 is 1 from the write until the
-handshake is idle again. A write to ``ERROR`` or ``CONTROL`` while bit 2 is 1
-is refused (operation 4) and has no effect. Writing 1 to an ``ERROR`` bit
+handshake is idle again. While ``STATUS`` bit 1 or bit 2 is 1, every write to
+the node is refused (operation 4) and has no effect, whatever its address. The
+node sees the core reset through its synchronizer, so a write whose header
+arrives at one of the first three rising edges of ``ring_clk`` after ``rst_n``
+falls can still be answered 2 and then be dropped. Writing 1 to an ``ERROR`` bit
 clears it, unless the decoder sets it again in the same core cycle, in which
 case the set wins.
 
@@ -441,7 +444,8 @@ not at all:
 * After its own reset, each side treats the handshake as busy until it has seen
   the other side's line at 0. A core that leaves reset with the request still
   high acknowledges it without acting, so a request is never acted on twice.
-* The ring side refuses writes (operation 4) until the handshake is idle.
+* The ring side refuses writes (operation 4) until the handshake is idle and
+  while the core is in reset.
 
 Engine partition
 ----------------

@@ -56,6 +56,7 @@ module jps_ring_node #(
   logic [3:0] error;
   logic       pause;
   logic       busy;
+  logic       refuse;
   logic [2:0] operation;
   logic [4:0] hop;
   logic       is_request;
@@ -82,6 +83,10 @@ module jps_ring_node #(
 
   assign busy = request_q | acknowledge_sync | waiting;
 
+  // Writes are refused while a transfer is pending (STATUS bit 2) or the
+  // core is in reset (STATUS bit 1), so no request goes to a core in reset.
+  assign refuse = busy | ~core_running;
+
   // register read
   always_comb begin
     case (address)
@@ -96,7 +101,7 @@ module jps_ring_node #(
 
   // Byte rewrite. The refusal is decided on the header, before the address
   // arrives, so every write to this node is refused while a transfer is
-  // pending.
+  // pending or the core is in reset.
   assign operation = in_data[7:5];
   assign hop = in_data[4:0];
   assign is_request = operation == OP_WRITE || operation == OP_READ;
@@ -108,7 +113,7 @@ module jps_ring_node #(
         byte_out = {operation, hop - 5'd1};
       end else if (operation == OP_READ) begin
         byte_out = {OP_READ_DATA, hop};
-      end else if (busy) begin
+      end else if (refuse) begin
         byte_out = {OP_REFUSED, hop};
       end else begin
         byte_out = {OP_WRITE_DONE, hop};
@@ -151,7 +156,7 @@ module jps_ring_node #(
     end else if (in_valid && armed && position == 2'd0) begin
       for_node <= is_request && hop == 5'd0;
       is_read <= operation == OP_READ;
-      write_taken <= operation == OP_WRITE && !busy;
+      write_taken <= operation == OP_WRITE && !refuse;
     end
   end
 
