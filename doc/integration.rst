@@ -223,8 +223,8 @@ Streams and ring
 
 Both streams are AXI4-Stream on ``clk``. Each passes a two-entry buffer with
 registered ready at the boundary. ``s_axis_tready`` and ``m_axis_tvalid`` come
-from flip-flops and are held low by the synchronized core reset, so the chip
-can connect the streams directly or through register slices.
+from flip-flops and fall as soon as ``rst_n`` is asserted (see Resets below).
+The chip can connect the streams directly or through register slices.
 
 The chip chains the clusters in one ring on ``ring_clk``, connecting
 ``ring_out_data`` and ``ring_out_valid`` of one node to ``ring_in_data`` and
@@ -261,12 +261,23 @@ Resets
        happens once or not at all.
 
 Both resets assert asynchronously and are released inside the cluster through
-a two-flop synchronizer in their own clock, which must be running. The chip
-can share one ``ring_rst_n`` among all nodes or reset them one at a time. A
-node in reset drives ``ring_out_valid`` low, so the nodes after it drop a frame
-that was cut short and take the next one whole. The host should therefore
-repeat any request that was in flight on the ring when a ring reset was
-applied.
+a two-flop synchronizer in their own clock, which must be running.
+``s_axis_tready``, ``m_axis_tvalid`` and ``ring_out_valid`` fall when their
+reset is asserted, not at a clock edge. A neighbour that is not reset with the
+cluster therefore sees that edge asynchronously, so the chip must assert
+``rst_n`` synchronously to ``clk``, and ``ring_rst_n`` synchronously to
+``ring_clk``, whenever it resets a cluster or a ring node while its neighbours
+run. The chip can share one ``ring_rst_n`` among all nodes, or reset them one
+at a time with ``ring_rst_n`` asserted synchronously to ``ring_clk``.
+
+A node in reset drives ``ring_out_valid`` low, which can cut short a frame
+that is passing through it. The nodes after it pass a short frame on but act
+on none of it (see the interface's section Register ring), so the host
+discards a short frame and repeats its request. The host should also repeat
+any read or ``CONTROL`` write that was in flight on the ring when a ring reset
+was applied. A write-1-to-clear of ``ERROR`` is not repeated, because it may
+already have taken effect and the decoder may have set the same bit again
+since. Instead the host reads ``ERROR`` again and clears what it shows.
 
 Scan
 ----

@@ -4,10 +4,10 @@ Interface of the jump-diffusion path-stepper cluster
 The cluster (``jps_cluster``) steps Monte Carlo paths of a jump-diffusion
 model. A host sends records on a 128-bit input stream: table writes and block
 commands between blocks, and one step record per step inside a block. Each of
-the ``ENGINES`` engines steps its own 256 paths and, after the last step of a
-block, sends one 96-bit result per path. Results leave on a 128-bit output
-stream. A byte-wide register ring on its own clock gives status, error bits and
-one control bit.
+the ``ENGINES`` engines steps its own 256 paths and sends one 96-bit result for
+each path as the path finishes the last step of a block. Results leave on a
+128-bit output stream. A byte-wide register ring on its own clock gives
+status, error bits and one control bit.
 
 Everything below is what can be seen at the ports of ``jps_cluster`` and of the
 engine partition ``jps_engine``. The numbers here are the ones the reference
@@ -16,9 +16,9 @@ model (``model/jps_model.py``) and the testbench use.
 Ports of the cluster
 --------------------
 
-============================  =====  =================  ==============  ====================================================
+============================  =====  =================  ==============  =======================================================
 Port                          Dir    Width              Clock           Use
-============================  =====  =================  ==============  ====================================================
+============================  =====  =================  ==============  =======================================================
 ``clk``                       in     1                  core            core clock, 800 MHz
 ``rst_n``                     in     1                  async           core reset, active low, asynchronous assert
 ``ring_clk``                  in     1                  ring            ring clock, 200 MHz, asynchronous to ``clk``
@@ -26,20 +26,20 @@ Port                          Dir    Width              Clock           Use
 ``s_axis_tdata``              in     128                ``clk``         input records
 ``s_axis_tvalid``             in     1                  ``clk``
 ``s_axis_tlast``              in     1                  ``clk``         last beat of a record
-``s_axis_tready``             out    1                  ``clk``         from a flip-flop
+``s_axis_tready``             out    1                  ``clk``         from a flip-flop, and 0 as soon as ``rst_n`` falls
 ``m_axis_tdata``              out    128                ``clk``         results, bits 127:96 are zero
-``m_axis_tvalid``             out    1                  ``clk``         from a flip-flop
+``m_axis_tvalid``             out    1                  ``clk``         from a flip-flop, and 0 as soon as ``rst_n`` falls
 ``m_axis_tlast``              out    1                  ``clk``         last result of a block
 ``m_axis_tready``             in     1                  ``clk``
 ``ring_in_data``              in     8                  ``ring_clk``    ring bytes from the previous node
 ``ring_in_valid``             in     1                  ``ring_clk``
 ``ring_out_data``             out    8                  ``ring_clk``    ring bytes to the next node, from flip-flops
-``ring_out_valid``            out    1                  ``ring_clk``    from a flip-flop
+``ring_out_valid``            out    1                  ``ring_clk``    from a flip-flop, and 0 as soon as ``ring_rst_n`` falls
 ``test_mode``                 in     1                  static          0 in functional mode
 ``scan_en``                   in     1                  static          0 in functional mode
 ``scan_in``                   in     4 x (ENGINES + 1)  see DFT         scan chain inputs
 ``scan_out``                  out    4 x (ENGINES + 1)  see DFT         scan chain outputs
-============================  =====  =================  ==============  ====================================================
+============================  =====  =================  ==============  =======================================================
 
 Both streams follow AXI4-Stream: a beat moves in a cycle where ``tvalid`` and
 ``tready`` are both 1 at a rising edge of ``clk``. ``s_axis_tready`` may be low
@@ -78,6 +78,7 @@ Input records
 
 A record is one or more beats, and its last beat has ``s_axis_tlast`` set. The
 kind is in bits 3:0 of the first beat. Later beats of a record carry no kind.
+Reserved bits are ignored.
 
 ====  ===============  =====  ===========================================
 Kind  Record           Beats  Accepted when
@@ -96,7 +97,7 @@ Bits       Field
 3:0        kind, 1
 4          credit mode: 1 freezes a path after its first jump
 5          jump model: 0 lognormal, 1 double-exponential
-7:6        reserved, must be 0 (not checked)
+7:6        reserved
 19:8       step count ``S``, 1 to 4,095
 35:20      block tag, copied into every result
 67:36      block seed
@@ -131,6 +132,7 @@ Step record
 Beat      Bits       Field
 ========  =========  ==============================================================
 0         3:0        kind, 3
+0         7:4        reserved
 0         47:8       drift ``a``, Q8.32
 0         71:48      scale ``b``, Q0.24
 0         127:72     reserved
@@ -169,11 +171,6 @@ no ``tlast`` on the kind's last beat                      1 (length)   dropped
 block command with step count 0                           3 (steps)    dropped
 ========================================================  ===========  =========================
 
-A block command or table write that arrives after the last step record of a
-block, while the block is still open, is held with ``s_axis_tready`` low until
-the block closes, and is then taken normally. So is a block command while the
-ring's ``CONTROL.pause`` bit is 1.
-
 The rows are tried from the top, so a record sets exactly one bit. Beats of a
 step record are passed to the engines as they arrive. The last beat is passed
 only if it carries ``tlast``. An engine counts a step record as complete only
@@ -181,19 +178,33 @@ on its last beat, and a first beat always restarts the record, so a short or
 long step record leaves no trace in the engines. The block still owes that
 step, and the next step record fills it.
 
+A block command or table write that arrives after the last step record of a
+block, while the block is still open, is held in the two-entry input buffer
+until the block closes, and is then taken normally. So is a block command while
+the ring's ``CONTROL.pause`` bit is 1. The buffer takes the held record and at
+most one more beat, and ``s_axis_tready`` is then low. The kind and place rows
+are checked before the hold, and the length and step-count rows when the held
+record is taken. For example, a block command that arrives while the open
+block still owes steps is dropped with bit 0 even while ``pause`` is 1, and a
+held block command with step count 0 sets bit 3 only when the hold ends.
+
 Blocks
 ------
 
-A block is open from the cycle its block command is accepted until its last
-result has been accepted on the output stream. While a block is open, exactly
-``S`` step records are accepted, and exactly ``256 x ENGINES`` results leave.
+A block is open from the cycle its block command leaves the input buffer until
+its last result has been accepted on the output stream. A held command (see
+Record checking) therefore opens its block when the hold ends, not when it
+crossed the port. While a block is open, exactly ``S`` step records are
+accepted, and exactly ``256 x ENGINES`` results leave.
 
 An engine starts the block when the command reaches it: it empties its jump
 queue and evaluator pipelines, seeds its four generators and starts the jump
-evaluator. Results leave only after the last step, so the output stream carries
-one result a cycle for about ``256 x ENGINES`` cycles at the end of each block.
-This drain costs about 1,800 cycles a block at eight engines, which is why the
-sustained rate is stated for long blocks.
+evaluator. Results leave as the paths of the last step retire, so none leaves
+before the last step record has been taken. The output stream then carries one
+result a cycle for about ``256 x ENGINES`` cycles at the end of each block, and
+the last step lasts about that long. This drain costs about 1,800 cycles a
+block at eight engines, which is why the sustained rate is stated for long
+blocks.
 
 The results of a block never mix with the next block's, because the next block
 command is held until the block closes. ``m_axis_tlast`` is 1 on the last
@@ -379,8 +390,14 @@ Operation  Meaning
 A request with a hop count other than 0 is for a later node: the node passes it
 on with the hop count lowered by 1. A request with hop count 0 is for this node,
 which answers in the same frame: a read becomes operation 3 with the register in
-byte 2, and a write becomes operation 2, or 4 if it was refused. A response is
-passed on unchanged. Unknown addresses read as 0 and ignore writes.
+byte 2, and a write becomes operation 2, or 4 if it was refused. Operation 2
+means that the node has taken the write, and a read shows its effect once
+``STATUS`` bit 2 reads 0. A response is passed on unchanged. Unknown addresses
+read as 0 and ignore writes.
+
+A node acts on no frame shorter than three bytes, though it passes its bytes on
+with the header changed as above. A cut write writes nothing, and a cut read
+carries no data byte.
 
 =======  ===========  ======  ============================================================
 Address  Register     Access  Bits
@@ -415,8 +432,9 @@ Reset            Clears                                                         
 ``ring_rst_n``   the ring node and the ring side of the handshake                    4 ``ring_clk`` cycles
 ===============  ==================================================================  ================
 
-Each reset is asserted at once and released through a two-flop synchronizer in
-its own clock, with that clock running. Every register behind it has a
+Each reset is asserted at once, and the outputs that the port table marks so
+fall with it. It is released through a two-flop synchronizer in its own clock,
+with that clock running. Every register behind it has a
 synchronous reset and clock gates open while their domain is in reset, so one
 edge clears the domain. The engines get the core reset through two more
 registers. The minimum length covers those four edges.
@@ -431,9 +449,12 @@ ring side sees ``STATUS`` bit 1 while the core is in reset, and ``ERROR`` and
 ``CONTROL`` read as 0 afterwards.
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 and ring bytes are
-ignored. After the ring reset ends, the node ignores ``ring_in`` until it has
-seen ``ring_in_valid`` at 0 for one cycle, so a frame cut by the reset is never
-taken in part. The core domain goes on as before.
+ignored. After the ring reset ends, the node ignores ``ring_in``, and passes
+none of it on, until it has seen ``ring_in_valid`` at 0 for one cycle, so a
+frame cut by the reset is never taken in part. Counting the first rising edge
+of ``ring_clk`` that samples ``ring_rst_n`` high as the first, the node takes a
+frame whose header arrives at the fourth edge or later. A frame that starts
+earlier is dropped whole. The core domain goes on as before.
 
 A transfer to the core that a reset interrupts happens once with its data or
 not at all:

@@ -32,12 +32,12 @@ captures the pulses, and when all engines have finished the step it sends
 ``bar_advance`` to all of them, which frees that step's parameter slot for the
 next step record.
 
-After the last step of a block each engine sends one result per path on its
-result bus. The bus runs south through the engines below, one station per
-engine, into the strip. A 4:1 merge under each column and a 2:1 merge at the
-centre feed the output register and ``m_axis``. The ring head sits at the west
-end of the strip in the ``ring_clk`` domain and reaches the core through a
-request and acknowledge handshake.
+In the last step of a block each engine sends one result per path on its
+result bus, as each path retires. The bus runs south through the engines below,
+one station per engine, into the strip. A 4:1 merge under each column and a 2:1
+merge at the centre feed the output register and ``m_axis``. The ring head
+sits at the west end of the strip in the ``ring_clk`` domain and reaches the
+core through a request and acknowledge handshake.
 
 Levels and names
 ----------------
@@ -77,10 +77,11 @@ up most of the difference. What remains in the top is the table under Cluster
 top below, and each of those modules keeps its registers in the routed top's
 netlist, so no function was cut to reach the count.
 
-Engines are numbered 0 to 3 up the west column and 4 to 7 up the east column,
-and ``engine_id`` is tied to that number by the top. Row ``r`` counts from 0 at
-the strip. With six engines each column has three rows, and with seven the
-west column has three and the east column four.
+Engines are numbered from 0 up the west column and on up the east column, 0 to
+3 and 4 to 7 at eight engines and 0 to 2 and 3 to 5 at six. With seven the
+west column has three rows (0 to 2) and the east column four (3 to 6).
+``engine_id`` is tied to that number by the top, and row ``r`` counts from 0 at
+the strip.
 
 The clocks are ``clk`` (core) and ``ring_clk`` (control ring). The engine has
 ``clk`` only. The modes are ``func`` and ``shift``. These names are used by the
