@@ -78,7 +78,7 @@ Input records
 
 A record is one or more beats, and its last beat has ``s_axis_tlast`` set. The
 kind is in bits 3:0 of the first beat. Later beats of a record carry no kind.
-Reserved bits are ignored.
+Reserved bits should be sent as 0, and the cluster ignores them.
 
 ====  ===============  =====  ===========================================
 Kind  Record           Beats  Accepted when
