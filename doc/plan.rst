@@ -886,8 +886,9 @@ which compares each result with the reference model. The bench's runs are:
    * - resets
      - each reset alone and both together, at the minimum length, in
        mid-traffic, from a random start state, with an access in the first
-       cycle after each reset, and ``ring_rst_n`` in every cycle of a ring to
-       core transfer, followed by a block right after reset
+       cycle after each reset, ``ring_rst_n`` in every cycle of a ring to
+       core transfer, and writes to ``CONTROL`` and ``ERROR`` refused while
+       ``rst_n`` is held low, followed by a block right after reset
    * - ring
      - reads and writes of each register through frames with various hop
        counts, passed operations, and writes refused while a transfer is

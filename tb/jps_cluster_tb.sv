@@ -755,6 +755,40 @@ module jps_cluster_tb;
     end
     $display("sweep of both resets: write took effect %0d of 64 times", taken);
 
+    // Writes during a long core reset
+    @(negedge clk);
+    fork
+      core_reset(400);
+      begin
+        // Wait for STATUS bit 1 first, because a header in the first three
+        // ring_clk edges after rst_n falls may still be answered 2.
+        value = 8'h00;
+        for (int attempt = 0; attempt < 20 && value[1] !== 1'b1; attempt++) begin
+          ring.read_register(ADDRESS_STATUS, value);
+        end
+        if (value[1] !== 1'b1) begin
+          report($sformatf("STATUS reads %02h during core reset", value));
+        end
+        ring.write_register(ADDRESS_CONTROL, 8'h01, operation);
+        if (operation !== OP_REFUSED) begin
+          report($sformatf("write to CONTROL during core reset answered with operation %0d", operation));
+        end
+        ring.write_register(ADDRESS_ERROR, 8'h0F, operation);
+        if (operation !== OP_REFUSED) begin
+          report($sformatf("write to ERROR during core reset answered with operation %0d", operation));
+        end
+      end
+    join
+    wait_ready();
+
+    // The same write after the release
+    ring.write_until_done(ADDRESS_CONTROL, 8'h01);
+    ring.wait_idle();
+    ring.expect_register(ADDRESS_CONTROL, 8'h01);
+    ring.write_until_done(ADDRESS_CONTROL, 8'h00);
+    ring.wait_idle();
+    ring.expect_register(ADDRESS_CONTROL, 8'h00);
+
     // The cluster still runs a block
     play_case("short_alt");
     check_idle(8'h00);
