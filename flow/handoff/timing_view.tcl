@@ -9,12 +9,25 @@ load_level $corner
 
 # write_timing_model counts the driving cell of the clock port into every
 # arc, so the view is written from a copy of the constraints without it.
+#
+# A load session puts its load where the constraints set theirs. The timer
+# keeps the constraints' load for a port whose load set_load lowers later,
+# and a load set after the derates gives other delays than sign-off's reading
+# of the same file, so a load set only by port_view.tcl measured columns that
+# the netlist does not give.
+set phase [setting HANDOFF_VIEW_PHASE]
 set sdc_in [open [input_files HANDOFF_SDC]]
 set kept {}
 set dropped 0
+set loads_replaced 0
 foreach line [split [read $sdc_in] "\n"] {
   if {[string match "*set_driving_cell*" $line]} {
     incr dropped
+  } elseif {$phase eq "load" && [regexp {^\s*set_load\s} $line]} {
+    if {!$loads_replaced} {
+      lappend kept "set_load [setting HANDOFF_VIEW_LOAD] \[all_outputs\]"
+    }
+    incr loads_replaced
   } else {
     lappend kept $line
   }
@@ -24,7 +37,14 @@ if {$dropped == 0} {
   puts "handoff: FAIL, no set_driving_cell in $::env(HANDOFF_SDC), so the copy would not differ"
   exit 1
 }
+if {$phase eq "load" && $loads_replaced == 0} {
+  puts "handoff: FAIL, no set_load in $::env(HANDOFF_SDC) to put the session's load in place of"
+  exit 1
+}
 set sdc_copy [setting HANDOFF_WORK]/[file rootname [file tail $view]]_views.sdc
+if {$phase eq "load"} {
+  set sdc_copy [setting HANDOFF_WORK]/[file rootname [file tail $view]]_views_load_[setting HANDOFF_VIEW_LOAD].sdc
+}
 set sdc_out [open $sdc_copy w]
 puts $sdc_out [join $kept "\n"]
 close $sdc_out
@@ -43,7 +63,6 @@ file mkdir $work
 source $::env(PROJECT_DIR)/flow/views/port_view.tcl
 set clock_slews {5 20 40 80 160}
 set loads [setting HANDOFF_VIEW_LOADS]
-set phase [setting HANDOFF_VIEW_PHASE]
 
 # The view carries the scan and test inputs' checks for shift as well.
 unset_case_analysis [get_ports {scan_en test_mode}]
