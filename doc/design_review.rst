@@ -188,11 +188,10 @@ the jump-diffusion path-stepper cluster* (interface).
        gives (Integration notes, section Timing views and on-chip variation).
      - ``make check-views`` and ``check-views-cluster`` (fail beyond 1 ps),
        in ``make handoff`` and ``make signoff``; flat timing's boundary
-       groups against the views (fail beyond 5 ps). Run 12 (runs/
-       r24_release_1_1.rst): engine views within 0.56 ps; flat boundary
-       groups within 2.0 ps except engine-to-engine setup at TT and FF
-       (5.5 and 7.3 ps, still open); cluster views up to 1.35 ps
-       optimistic, so ``check-views-cluster`` fails (still open)
+       groups against the views (fail beyond 5 ps). Run 13 (runs/
+       r25_ring_write_in_reset.rst): engine views within 0.56 ps, cluster
+       views within 0.85 ps; flat boundary groups within 1.9 ps except
+       engine-to-engine setup at TT and FF (5.9 and 7.6 ps, still open)
    * - R19
      - ``make handoff`` passed without a signed-off run: a missing report
        exited 0, the verdict was never read, and the SPEF fell back to an
@@ -225,9 +224,9 @@ the jump-diffusion path-stepper cluster* (interface).
      - medium
      - The flow gives each segment of the bus plan its layers for global
        routing, and ``check-bus-plan`` holds each segment to its own layers.
-     - ``check-bus-plan`` (fails on run 10's top; on run 12's top it still
+     - ``check-bus-plan`` (fails on run 10's top; on run 13's top it still
        fails on short pieces below M4 that the detailed router leaves, runs/
-       r24_release_1_1.rst, still open)
+       r25_ring_write_in_reset.rst, still open)
    * - R22
      - The build did not repeat: a DRT-1231 in the engine's ECO stopped the
        run, and ``make signoff`` again in a built folder rewrote the engine

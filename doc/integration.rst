@@ -100,18 +100,18 @@ not part of it and must be budgeted by the chip.
    * - Engine
      - 0.8%
      - 0.623%
-     - engine run of run 12
+     - engine run of run 13
    * - Cluster top
      - 2.2%
      - 1.405%
-     - top run of run 12
+     - top run of run 13
    * - Sum
      - 3%
      - 2.03%
      - both
 
-All figures are from run 12 (the ``make signoff`` of c26870c, the layouts of
-release 1.1), with 3 mW assumed per SRAM macro. The cluster drew 341.7 mW at the sustained
+All figures are from run 13 (the ``make signoff`` of e2171df), with 3 mW
+assumed per SRAM macro. The cluster drew 341.7 mW at the sustained
 workload (42.6 mW an engine), so 32 clusters draw about 10.9 W. These power and drop figures rest on the
 assumed SRAM power and are estimates.
 
@@ -121,7 +121,7 @@ Clocks
 ``clk`` enters at the centre of the south edge and ``ring_clk`` on the west
 edge. The chip balances its tree to the cluster's pins. The insertion delay
 from the pin to the mean of the top's registers was read from the cluster's
-sign-off run of run 12 (report figures ``clock_arrival_*``).
+sign-off run of run 13 (report figures ``clock_arrival_*``).
 
 .. list-table::
    :header-rows: 1
@@ -132,13 +132,13 @@ sign-off run of run 12 (report figures ``clock_arrival_*``).
      - TT
      - FF
    * - ``clk``
-     - 502.7 ps
-     - 370.7 ps
+     - 504.0 ps
+     - 371.2 ps
      - 294.3 ps
    * - ``ring_clk``
-     - 88.0 ps
-     - 66.6 ps
-     - 55.3 ps
+     - 86.0 ps
+     - 64.8 ps
+     - 53.5 ps
 
 The cluster's Liberty views carry these latencies in their arcs, so no source
 latency is added for the cluster at the chip. ``clk`` runs at 800 MHz and
@@ -164,7 +164,7 @@ transition or, for an output, the load:
   early cell derate on the view's cell, and the library comment of each view
   gives the largest value that keeps every early arrival at or before the
   netlist's. The cluster sets 0.89 on the engine views (it covers 0.8940 at
-  SS, 0.8962 at TT and 0.9022 at FF on the engine of run 12). A chip sets the value
+  SS, 0.8962 at TT and 0.9022 at FF on the engine of runs 12 and 13). A chip sets the value
   from each cluster view's comment on the cluster's cell, and no other derate
   beyond its global one.
 - An output's load index includes the view pin's own capacitance, which is the

@@ -701,11 +701,11 @@ instance and port group it takes the earliest data change at the engine's own
 load or driving cells, less that instance's reference arrival, against the
 design point, and the worst setup and hold slack of the flat paths through the
 group's pins. Its summary gives the worst margin over the eight placements at
-SS and FF. In run 12 (the ``make signoff`` of c26870c, runs/ record 24)
+SS and FF. In run 13 (the ``make signoff`` of e2171df, runs/ record 25)
 every group held its design point at every placement, at SS, TT and FF and in
 both modes; the tightest were ``res_out`` at FF, 3.8 ps over the 40 ps point
-at the driving cell, and ``bar_advance`` at FF, 14.7 ps after the reference
-arrival. Every flat path met setup (+103.6 ps at SS) and hold (+2.9 ps at FF)
+at the driving cell, and ``bar_advance`` at FF, 27.3 ps after the reference
+arrival. Every flat path met setup (+112.9 ps at SS) and hold (+3.9 ps at FF)
 in that run.
 
 Input edges
@@ -738,8 +738,8 @@ on every input, because the groups differ by a factor of five.
      - 60 ps
      - 33.0 ps
 
-In run 12 the views sessions of flat timing measured 246.2 ps at row 0 and
-124.8 ps at rows 1 to 3 on ``bc_in_*``, and 159.8 ps on ``res_in_*`` (SS, at
+In run 13 the views sessions of flat timing measured 251.1 ps at row 0 and
+124.8 ps at rows 1 to 3 on ``bc_in_*``, and 159.9 ps on ``res_in_*`` (SS, at
 the pins); the other groups were not measured in that run.
 
 The broadcast budget is the kit's own transition limit. A lower one made the

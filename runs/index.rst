@@ -7,7 +7,7 @@ Placement figures have ideal clocks and estimated parasitics. The record of
 each run is the file named in the last column. The layout pictures of the
 placed levels are jps_engine_place.png (run R02) and jps_cluster_place.png
 (run R03), of the routed levels jps_engine_route.png and jps_cluster_route.png
-(written by flow/pictures/gds_image.py, the ``make pictures`` rule, from the final GDS of run 12, record R24). Routed figures are sign-off's, with
+(written by flow/pictures/gds_image.py, the ``make pictures`` rule, from the final GDS of run 13, record R25). Routed figures are sign-off's, with
 extracted parasitics.
 
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================
@@ -85,4 +85,13 @@ run 12, top --record      c7edab5   sign-off (PASS)    +105.7  0.0    +2.9   0  
 run 12, engine --release  5ab5cbf   sign-off (PASS)    +11.9   0.0    +0.1   0         0      105.4 x 101.5 um  r24_release_1_1.rst
 run 12, top --release     5ab5cbf   sign-off (PASS)    +105.7  0.0    +2.9   0         0      222.5 x 445.0 um  r24_release_1_1.rst
 run 12, hand-off          5ab5cbf   hand-off (FAIL)    n/a     n/a    n/a    n/a       n/a    222.5 x 445.0 um  r24_release_1_1.rst
+ring write case, old RTL  e2171df   RTL simulation     n/a     n/a    n/a    n/a       n/a    n/a               r25_ring_write_in_reset.rst
+run 13, engine            e2171df   sign-off (PASS)    +11.9   0.0    +0.1   0         0      105.4 x 101.5 um  r25_ring_write_in_reset.rst
+run 13, top               e2171df   sign-off (PASS)    +114.7  0.0    +5.5   0         0      222.5 x 445.0 um  r25_ring_write_in_reset.rst
+run 13, flat              e2171df   flat timing        +112.9  0.0    +3.9   n/a       n/a    n/a               r25_ring_write_in_reset.rst
+run 13, hand-off          e2171df   hand-off (PASS)    n/a     n/a    n/a    n/a       n/a    222.5 x 445.0 um  r25_ring_write_in_reset.rst
+cluster views, scratch    57036c0   views check, TT    n/a     n/a    n/a    n/a       n/a    n/a               r25_ring_write_in_reset.rst
+run 13, engine --release  786ae78   sign-off (PASS)    +11.9   0.0    +0.1   0         0      105.4 x 101.5 um  r25_ring_write_in_reset.rst
+run 13, top --release     786ae78   sign-off (PASS)    +114.7  0.0    +5.5   0         0      222.5 x 445.0 um  r25_ring_write_in_reset.rst
+run 13, hand-off, fixed   786ae78   hand-off (PASS)    n/a     n/a    n/a    n/a       n/a    222.5 x 445.0 um  r25_ring_write_in_reset.rst
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================

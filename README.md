@@ -11,44 +11,42 @@ byte-wide register ring on its own clock gives status and error bits.
 
 ## Status
 
-Run 12, `make signoff` of c26870c in a fresh clone with `build/` a link to an
-empty folder and the locked limits beside it, unchanged from start to end
-(record runs/r24_release_1_1.rst), ran from 14:21 to 18:54 UTC (4 h 33 min) on 2026-12-25:
+Run 13, `make signoff` of e2171df in a fresh clone with `build/` a link to an
+empty folder and the locked limits beside it (record
+runs/r25_ring_write_in_reset.rst), on 2026-12-26. Its layouts carry the ring
+node that refuses writes while the core is in reset (d520c1a). The engine's
+stages were built in the same clone at 9f14d40 from 03:34 to 04:38 UTC, as the
+ring node is no engine input, and `make signoff` then ran from 04:38 to 07:16
+UTC (2 h 37 min) with no change to the clone. It found the engine's stages up
+to date:
 
 ```
-01 engine-final PASS, 5009 s           08 signoff-jps_cluster FAIL (record), 1523 s
-02 check-utilization PASS, 4 s         08 signoff-jps_cluster_saturate PASS (only bench,gatesim), 259 s
-02 engine-views PASS, 423 s            09 check-bus-plan FAIL, 2 s
-02 scan-shift-engine PASS, 298 s       10 scan-shift-cluster PASS, 2104 s
-02 signoff-jps_engine PASS, 603 s      13 check-clock-skew PASS, 17 s
-05 cluster-final PASS, 7300 s          13 check-ir-sum PASS, 0 s
-06 check-views PASS, 95 s              13 flat-timing FAIL, 1060 s
-08 check-channels PASS, 1 s            14 check-exceptions PASS, 16 s
-08 check-vt-share PASS, 4 s            15 handoff FAIL, 1 s
-18 reset-xcheck-netlist PASS, 277 s    19 barrier-trip PASS, 1285 s
+01 engine-final PASS, 45 s             08 signoff-jps_cluster PASS, 1411 s
+02 check-utilization PASS              08 signoff-jps_cluster_saturate PASS (only bench,gatesim), 229 s
+02 engine-views PASS, 281 s            09 check-bus-plan FAIL, 2 s
+02 scan-shift-engine PASS, 178 s       10 scan-shift-cluster PASS, 1759 s
+02 signoff-jps_engine PASS, 408 s      13 check-clock-skew PASS, 13 s
+05 cluster-final PASS, 6198 s          13 check-ir-sum PASS, 0 s
+06 check-views PASS, 53 s              13 flat-timing FAIL, 921 s
+08 check-channels PASS, 1 s            14 check-exceptions PASS, 12 s
+08 check-vt-share PASS, 2 s            15 handoff PASS, 237 s
+18 reset-xcheck-netlist PASS, 247 s    19 barrier-trip PASS, 917 s
 
 SIGNOFF PASS jps_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF FAIL jps_cluster (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+SIGNOFF PASS jps_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 make signoff: FAIL, not every step passed
 ```
 
-Both levels' layouts passed every sign-off check: the engine ended SIGNOFF
-PASS (29 passed, `lock` judged), and the top failed `record` alone, because
-its wire length (98,211 um against 93,242), cell area (1,360.3 um2 against
-1,312.1) and setup slack (+105.7 ps against +66.2) had moved from the
-figures of run 10 in runs/signoff.csv; `handoff` then failed on that
-verdict, as it must. The figures were recorded on run 12's layouts with
-`--record` (5ab5cbf), and the release runs below passed on that commit,
-while its hand-off failed the cluster view check (Release 1.1).
-Two project checks fail as listed misses: `check-bus-plan` (short pieces
-below M4 on the routed top, `bus_plan_layers`) and `flat-timing`'s boundary
-rule (engine-to-engine setup 5.5 ps at TT and 7.3 ps at FF more optimistic
-with the views than flat, against 5 ps, `flat_views`); every flat path
-meets timing (setup +103.6 ps at SS, hold +2.9 ps at FF).
+Both levels signed off with `lock` judged, the top's figures stayed within
+the tolerances recorded in runs/signoff.csv, and the hand-off passed. Two
+project checks fail as listed misses: `check-bus-plan` (short pieces below M4
+on the routed top, `bus_plan_layers`) and `flat-timing`'s boundary rule
+(engine-to-engine setup 5.9 ps at TT and 7.6 ps at FF more optimistic with
+the views than flat, against 5 ps, `flat_views`). Every flat path meets
+timing (setup +112.9 ps at SS, hold +3.9 ps at FF).
 
-Run 10 (7674f46 fast-forwarded to 2ca2f7d during the run,
-runs/r16_clean_run_10.rst) is the run of release 1.0.1; runs 9 and 8
-are described in their records.
+Run 12 (runs/r24_release_1_1.rst) holds the layouts of the first release 1.1
+candidate, and run 10 (runs/r16_clean_run_10.rst) those of release 1.0.1.
 
 ## Release 1.0
 
@@ -68,11 +66,9 @@ and the barrier simulation shared the machine; run again alone, it passed.
 gave `LOCK PASS`. The release rests on run 8, which reused the engine's build
 of run 7; its figures are in runs/r14_budgets_and_trunk.rst. A `make
 signoff` of the release commit from an empty build folder (run 9) gave
-another engine and failed. Run 10 (see Status) passed from a clean checkout
-on other layouts, with a repeatable engine; no release has been marked on
-them. The layout pictures in runs/ (`jps_cluster_route.png`,
-`jps_engine_route.png`, the `make pictures` rule) are now of run 12's
-layouts (release 1.1).
+another engine and failed. The layout pictures in runs/
+(`jps_cluster_route.png`, `jps_engine_route.png`, the `make pictures` rule)
+are of run 13's layouts.
 
 ## Release 1.0.1
 
@@ -95,71 +91,68 @@ the engine's own netlist). Release 1.0 stays as described above.
 
 ## Release 1.1 (not marked)
 
-Release 1.1 is **not marked**: its sign-off passes, but its hand-off fails
-the cluster view check. Its candidate is 5ab5cbf, whose layouts are run 12's
-(`make signoff` of c26870c; the commits after it change only documents,
-signoff/pending and runs/, runs/signoff.csv among them). The top's figures
-were recorded on run 12's layouts with `--record` (5ab5cbf), and in run 12's
-clone, moved to that commit with the locked limits beside it, the release
-runs and the hand-off gave (runs/r24_release_1_1.rst):
+Release 1.1 is **not marked**. Its first candidate, 5ab5cbf on run 12's
+layouts, passed both release runs and failed its hand-off on the cluster view
+check (up to 1.35 ps against 1 ps, runs/r24_release_1_1.rst). The view writer
+measured the cluster's outputs below 10 fF at the constraints' 10 fF; each
+load session now puts its load where the constraints set theirs (57036c0).
+On run 13's layouts, in a clone of 786ae78 with the locked limits beside it,
+the release runs and the hand-off gave (runs/r25_ring_write_in_reset.rst):
 
 ```
-signoff run signoff/jps_engine.toml --release -j 4     19:15 to 19:33 UTC
+signoff run signoff/jps_engine.toml --release -j 4     07:07 to 07:22 UTC
 SIGNOFF PASS jps_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-signoff run signoff/jps_cluster.toml --release -j 8    19:15 to 19:41 UTC
+signoff run signoff/jps_cluster.toml --release -j 8    07:07 to 07:31 UTC
 SIGNOFF PASS jps_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-make handoff HANDOFF_SIGNOFF=../release2               19:41 to 19:46 UTC
+make handoff HANDOFF_SIGNOFF=../release HANDOFF_OUT=../handoff   07:31 to 07:35 UTC
 check_gds: PASS (both levels); check_abstract: PASS (jps_cluster 358 signal pins, jps_engine 967)
 check-views: PASS, 6 sessions (engine views, at most 0.56 ps optimistic)
-check-views-cluster: FAIL, 0 of 6 sessions passed (cluster views up to 1.35 ps optimistic, limit 1 ps)
+check-views-cluster: PASS, 6 sessions (cluster views, at most 0.46 / 0.50 / 0.27 ps at SS / TT / FF)
+handoff: PASS, views in ../handoff
 ```
 
-`lock` was judged and passed at both levels. The provenance check held every
-hand-off input to the two release reports (both SIGNOFF PASS). The cluster's
-views are 1.21 ps (SS), 1.35 ps (TT) and 1.31 ps (FF) more optimistic than
-its netlist in the late clock-to-output arcs of `scan_out[34]` and
-`m_axis_tlast` (6, 8 and 12 of about 5,140 figures a session over 1 ps); its
-other figures are within 1 ps. The cause was not examined (pending row
-`cluster_views`). Release 1.0.1 stays the last marked release.
+`lock` was judged and passed at both levels, and the provenance check held
+every hand-off input to the two release reports. `make signoff` of e2171df
+still fails `check-bus-plan` and flat timing's boundary rule, so no release
+is marked on these layouts. Release 1.0.1 stays
+the last marked release.
 
 ## Targets and measured results
 
-Figures are from run 12 (`make signoff` of c26870c, record
-runs/r24_release_1_1.rst; the run folders `build/signoff/jps_engine`,
-`jps_cluster` and `build/checks` of that clone), the layouts of the release 1.1 candidate 5ab5cbf,
-unless a row says otherwise. Release 1.0 rests on run 8's layouts
-(runs/r14_budgets_and_trunk.rst) and release 1.0.1 on run 10's
-(runs/r16_clean_run_10.rst). Open (see Open items): the bus plan's layers
-fail on the routed top, the flat boundary rule fails in two setup groups at
-TT and FF, the cluster views fail their check by up to 0.35 ps beyond
-its 1 ps limit (so `make handoff` fails and release 1.1 is not marked), and
-the engine's hold and setup margins are thin.
+Figures are from run 13 (`make signoff` of e2171df, record
+runs/r25_ring_write_in_reset.rst; the run folders `build/signoff/jps_engine`,
+`jps_cluster` and `build/checks` of that clone) unless a row says otherwise.
+Release 1.0 rests on run 8's layouts (runs/r14_budgets_and_trunk.rst) and
+release 1.0.1 on run 10's (runs/r16_clean_run_10.rst). Open (see Open items):
+the bus plan's layers fail on the routed top, the flat boundary rule fails in
+the engine-to-engine setup group at TT and FF, and the engine's hold and
+setup margins are thin.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 800 MHz | engine setup +11.9 ps, top +105.7 ps |
-| Hold at every corner and mode, 8 ps uncertainty | no negative slack | engine +0.1 ps (FF, the input budget of `bc_in_data[45]`), top +2.9 ps (FF shift) |
-| Clocks: tree, port skew, clock-pin slew | per sign-off | pass at both levels (top clock slew 44.4 ps, limit 60; port skew 33.4 ps; engine 51.1 ps and 26.2 ps) |
+| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 800 MHz | engine setup +11.9 ps, top +114.7 ps |
+| Hold at every corner and mode, 8 ps uncertainty | no negative slack | engine +0.1 ps (FF, the input budget of `bc_in_data[45]`), top +5.5 ps (FF shift) |
+| Clocks: tree, port skew, clock-pin slew | per sign-off | pass at both levels (top clock slew 39.7 ps, limit 60; port skew 30.0 ps; engine 51.1 ps and 26.2 ps) |
 | Slew and capacitance | per sign-off | pass at both levels |
 | Throughput `retire_pct`, 256-step workload | at least 95 | 97.3 |
 | Bench, coverage, mutants | all pass | pass (top: lines 99.6%, branches 98.7%, mutants 100%) |
 | Gate-level simulation, equivalence, RTL | all pass | pass at both levels |
-| Cells | about 206,000 | 209,137 logic cells (8 x 25,635 + 4,057) |
+| Cells | about 206,000 | 209,135 logic cells (8 x 25,635 + 4,055) |
 | Outlines | engine 10,701.1 um2, top 99,018.8 um2 | 10,701.0 um2 and 99,018.7 um2 |
 | Engine starting utilization | 56% | 55.87% (`check-utilization`) |
 | Channels between partitions | at most 12 um | 11.688 um (`check-channels`) |
-| SLVT share | at most 32% of cells | engine 18.4%, top 7.0%, all levels 18.0% (`check-vt-share`) |
+| SLVT share | at most 32% of cells | engine 18.4%, top 9.3%, all levels 18.1% (`check-vt-share`) |
 | Static IR drop, each level | engine 0.8%, top 2.2% | engine 0.623% (VDD), 0.627% (VSS); top 1.405%, 1.163% |
 | Static IR drop, sum of levels | at most 3% per rail | VDD 2.03%, VSS 1.79% (`check-ir-sum`) |
 | Power at the workload | (reported) | 341.7 mW in all, 42.6 mW an engine (estimate, SRAMs at 3 mW) |
 | DRC, LVS | no error beyond a stock block's | pass at both levels |
-| Bus plan against the layout | as planned | stations, latencies and 2,526 jumpers on M5 alone pass; layers fail: 19 of 24 spine and 722 of 784 strip result runs on M4 to M7, the rest with short pieces on M3 and M2 (`check-bus-plan`) |
+| Bus plan against the layout | as planned | stations, latencies and 2,526 jumpers on M5 alone pass; layers fail: 18 of 24 spine and 729 of 784 strip result runs on M4 to M7, the rest with short pieces on M3 and M2 (`check-bus-plan`) |
 | Timing exceptions | each with a reason, no same-clock path | 80 excepted endpoints, none same-clock (`check-exceptions`) |
-| Engine clock pins | within 10 ps | 4.0 ps at SS, 3.4 ps at TT, 2.9 ps at FF, late arrivals (`check-clock-skew`) |
-| Flat timing across both levels | no negative slack, budgets held | every path met: setup +103.6 ps at SS, hold +2.9 ps at FF (shift, from a port), +3.7 ps inside an engine, jumpers hold +48.4 ps or more; 257,628 nets with parasitics and none without; 4,345 boundary nets' wire capacitance equal to the two files' sum; every partition budget point held at every placement (tightest `res_out` at FF, 3.8 ps over its 40 ps point) |
-| Views against the netlists | no arc more than 1 ps more optimistic | engine: at most 0.56 ps, 15,352 figures a corner in `func` (`check-views`); cluster: **fail**, up to 1.35 ps (TT, late clock-to-output of `scan_out[34]`), 6 to 12 of about 5,140 figures a session over 1 ps (`check-views-cluster` in `make handoff` of 5ab5cbf); release 1.0's engine views up to 26.9 ps optimistic in hold (SS, runs/r23_scratch_run_11.rst) |
-| Boundary groups, views against flat | views at most 5 ps more slack than flat in any boundary group | **fail** in two groups: engine to engine setup +5.5 ps at TT and +7.3 ps at FF (slack 834 and 898 ps); every SS group and every hold group within +2.0 ps (run 10's views without derates: +36.0 ps, runs/r19_flat_boundary.rst) |
-| Edges at the engine bus inputs | (reported) | flat, at the engine's own input cells: `bc_in` row 0 248.9 ps at SS and 227.0 ps at FF, rows 1 to 3 130.8 ps at SS; `res_in` 231.4 ps at SS (145 to 160 ps at the pins with the views, where the engine is closed for 320 and 200 ps) |
+| Engine clock pins | within 10 ps | 5.3 ps at SS, 4.9 ps at TT, 4.6 ps at FF, late arrivals (`check-clock-skew`) |
+| Flat timing across both levels | no negative slack, budgets held | every path met: setup +112.9 ps at SS, hold +3.9 ps at FF inside an engine, +5.5 ps from a port (shift), jumpers hold +48.4 ps or more; 257,608 nets with parasitics and none without; 4,345 boundary nets' wire capacitance equal to the two files' sum; every partition budget point held at every placement (tightest `res_out` at FF, 3.8 ps over its 40 ps point) |
+| Views against the netlists | no arc more than 1 ps more optimistic | engine: at most 0.56 ps, 15,352 figures a corner in `func` (`check-views`); cluster: at most 0.50 ps (TT, hold check of `scan_in[34]`), about 5,140 figures a session (`check-views-cluster` in `make handoff` on the release runs of 786ae78; 0.85 ps in run 13's own hand-off, before 57036c0); release 1.0's engine views up to 26.9 ps optimistic in hold (SS, runs/r23_scratch_run_11.rst) |
+| Boundary groups, views against flat | views at most 5 ps more slack than flat in any boundary group | **fail** in one group: engine to engine setup +5.9 ps at TT and +7.6 ps at FF (slack 848.5 and 908.3 ps, `res_in_data[165]`); every SS group and every hold group within +1.9 ps (run 10's views without derates: +36.0 ps, runs/r19_flat_boundary.rst) |
+| Edges at the engine bus inputs | (reported) | flat, at the engine's own input cells: `bc_in` row 0 251.2 ps at SS and 187.2 ps at FF, rows 1 to 3 130.8 ps at SS; `res_in` 231.4 ps at SS (149 to 160 ps at the pins with the views, where the engine is closed for 320 and 200 ps) |
 | Scan shift through every chain | all chains | engine 4 of 4; cluster 36 of 36 (`scan-shift-cluster`) |
 | Four-state reset simulation | no unknown control output | pass on the top's final netlist (`reset-xcheck-netlist`) |
 | Barrier round trip, netlist simulation | at most 7 cycles | 4 cycles at every engine (`barrier-trip`) |
@@ -170,38 +163,32 @@ paths and power through them are estimates, as are the power figures, which use
 
 ## Open items
 
-`signoff/pending` holds three rows of the project's own, `bus_plan_layers`,
-`flat_views` and `cluster_views` (below). Weaknesses and deviations that are written down:
+`signoff/pending` holds two rows of the project's own, `bus_plan_layers` and
+`flat_views` (below). Weaknesses and deviations that are written down:
 
-- Run 12, the `make signoff` of one unchanged commit, ended FAIL in four
-  steps: the top's sign-off on `record` alone (figures moved from run 10's,
-  then recorded with `--record`), the hand-off on that verdict, and the two
-  project checks below. Its layouts otherwise passed every check, and the
-  release runs passed on the recorded commit (Release 1.1).
-- The cluster's views (`cluster_views`) are up to 1.35 ps more optimistic
-  than the cluster's netlist in a few late clock-to-output figures
-  (`scan_out[34]`, `m_axis_tlast`), against the 1 ps rule, so `make handoff`
-  fails on release 1.1's runs and release 1.1 is not marked. Why these arcs
-  lose about 0.3 ps beyond the rule was not examined.
+- Run 13, the `make signoff` of one unchanged commit, ended FAIL in the two
+  project checks below. Both levels signed off and the hand-off passed.
 - The bus plan's layers (`bus_plan_layers`). The flow types the spine and
   strip result runs as clock nets while they are globally routed, the only
   per-net layer range of this router, and every run keeps to M4 to M7 in
   global routing. The detailed router has no per-net range and leaves short
-  pieces on M3 and M2: on run 12's top 5 of 24 spine runs (0.65 um of M3) and
-  62 of 784 strip result runs (41.9 um of M3, 2.2 um of M2), so
+  pieces on M3 and M2: on run 13's top 6 of 24 spine runs (0.56 um of M3) and
+  55 of 784 strip result runs (28.4 um of M3, 0.7 um of M2), so
   `check-bus-plan` fails on the routed top and `make signoff` fails at that
   step. The likely fix, routing these runs as fixed wires as the jumpers are,
   has not been tried. If a later router changes how it reads a net's type,
   only `check-bus-plan --guides` would show it.
-- Flat timing's boundary groups against the views (`flat_views`). With the
-  views that carry the derates (run 12) every SS group and every hold group
-  is within 2.0 ps, but engine-to-engine setup through `res_in_data[165]`
-  has 5.5 ps more slack with the views at TT and 7.3 ps at FF, against the
-  5 ps rule (slack 834 and 898 ps). At that input cell the flat edge is 218
-  to 231 ps and the views' 145 to 160 ps at the pin; the views check compares
-  setup checks at 10 ps and at the pin's limit (200 ps) only, and whether the
-  gap is in the table between those points or in the edge was not examined.
-  Run 10's views, without derates, failed by 36.0 ps (runs/r19_flat_boundary.rst).
+- Flat timing's boundary groups against the views (`flat_views`). Every SS
+  group and every hold group is within 1.9 ps (run 13), but engine-to-engine
+  setup through `res_in_data[165]` has 5.9 ps more slack with the views at TT
+  and 7.6 ps at FF, against the 5 ps rule (slack 848.5 and 908.3 ps). That
+  pin has 22.6 fF of the engine's own wire before its first cell. The views
+  give the top's driver as a ramp at the pin (150 ps at TT), while flat
+  timing carries the driver's waveform through that wire (223 ps at the first
+  cell), and the view's falling setup table rises about 0.095 ps for each ps
+  of edge there, which makes the 6 to 7 ps. An input buffer at the pin inside
+  the engine, or views measured with the top's driver, are untried. Run 10's
+  views, without derates, failed by 36.0 ps (runs/r19_flat_boundary.rst).
 - The top's ECO round two meets the router's DRT-1231 (a pin without access
   point on a net the round did not touch) by starting the round again with
   that net routed as well (42e9703), and the engine's ECO does the same in
@@ -209,20 +196,25 @@ paths and power through them are estimates, as are the power figures, which use
   none of a pin's access points lies in the routing window that holds the
   pin; why that happened on the top's flop was not found. The engine's
   handling has been run only with a stub router, since the engine's ECO has
-  never met the error. Run 12's top ECO did not meet it either (its second
-  round had nothing to repair).
+  never met the error. The top ECOs of runs 12 and 13 did not meet it either
+  (their second rounds had nothing to repair).
 - The timing views are measured over the clock pin's transition (5 to 160 ps)
   and the data pin's transition or the load, and checked against the netlist
   at two clock edges (30 and 100 ps) and two data edges (10 ps and each pin's
   limit). Between those points the tables are read by linear interpolation,
   which the check does not judge. The timer keeps a port's first load on an
-  annotated net when `set_load` changes it again, so each output load is
-  measured in a session of its own (seven a corner).
+  annotated net when `set_load` lowers it again, and a load set after the
+  constraints' derates gives other delays than the constraints' own
+  `set_load`, so each output load is measured in a session of its own (seven
+  a corner), and the cluster's sessions put their load in place of the
+  constraints' `set_load` lines (57036c0). The engine's writer, whose load
+  columns rise with the load, was not changed.
 - A view has one clock-to-output arc per edge, and its early arrivals come
   from one early derate on its cell. For the engine that is 0.89 (0.8940
-  allowed at SS in run 12, 0.8934 in run 11); for the cluster the views' comments give about
-  0.68 at SS (a `ring_out` output whose early and late paths differ widely),
-  which makes a chip's hold checks on the cluster's outputs pessimistic. No
+  allowed at SS in runs 12 and 13, 0.8934 in run 11); for the cluster the views' comments give
+  0.8145 at SS in run 13 (`m_axis_tlast`; 0.68 in run 12, from a `ring_out`
+  output), which makes a chip's hold checks on the cluster's outputs
+  pessimistic. No
   separate early view for `read_liberty -min` is written.
 - The engine's own sign-off drives every input from a BUFx4, which the
   sign-off limits require, while its layout flow closes the inputs for the
@@ -235,11 +227,11 @@ paths and power through them are estimates, as are the power figures, which use
   this is the cause of the flat hold inside an engine being 0.9 to 4.7 ps
   below the engine's own (runs/r21_flat_hold_engine.rst). The engine's
   constraints were not changed.
-- The engine's margins are thin: setup +11.9 ps at SS in run 12 (+13.1 ps in
-  run 11, +10.2 ps in run 10, +5.9 ps in run 8), and hold +0.1 ps at FF in
-  run 12 on the input budget of `bc_in_data[45]` (the flow's own figure after
-  its ECO was +2.6 ps, under its 10 ps target). Inside the engine, flat hold
-  is +3.7 ps at FF.
+- The engine's margins are thin: setup +11.9 ps at SS in runs 12 and 13
+  (the same build, repeated; +13.1 ps in run 11, +10.2 ps in run 10, +5.9 ps
+  in run 8), and hold +0.1 ps at FF on the input budget of `bc_in_data[45]`
+  (the flow's own figure after its ECO was +2.6 ps, under its 10 ps target).
+  Inside the engine, flat hold is +3.9 ps at FF (run 13).
 - Stages follow content, not dates (c26870c): before make reads a rule, every
   file of the repository whose content equals the one last seen gets that
   content's date back (flow/scripts/content_dates.py, manifest
@@ -254,7 +246,13 @@ paths and power through them are estimates, as are the power figures, which use
   called a second time in a session), about 24 minutes a round.
 - Known test weaknesses: a core reset that might act twice on a ring write is
   not observable at the ports, so the resets run checks only that the write
-  takes effect once or not at all as seen through the registers. A mutant that
+  takes effect once or not at all as seen through the registers. The resets
+  run's case of writes during a long core reset sees only its `CONTROL`
+  write fail on a node that answers 2 there, since the dropped write leaves
+  `STATUS` bit 2 set and the `ERROR` write after it is refused for that. A
+  write whose header arrives in the first three `ring_clk` edges after
+  `rst_n` falls can still be answered 2 and dropped (interface, Register
+  ring); no test aims at that window. A mutant that
   keeps an engine's block running after its last issue (`block_issued` stuck
   at 0) changes nothing at the ports.
 
@@ -273,8 +271,9 @@ The abstracts are compared with the routed databases (pins, layers,
 obstructions), and the engine's Liberty with the engine's netlist and
 parasitics at its ports. The views are not committed. `make handoff` on copies
 of run 10's databases and sign-off folders ended `handoff: PASS`
-(runs/r17_handoff_provenance.rst), before the view checks joined it. On the
-release runs of 5ab5cbf it fails `check-views-cluster` (Release 1.1). The chip team's notes are in *Integration notes for the
+(runs/r17_handoff_provenance.rst), before the view checks joined it. It
+failed `check-views-cluster` on the release runs of 5ab5cbf (run 12's
+layouts) and passed in run 13 (Release 1.1). The chip team's notes are in *Integration notes for the
 jump-diffusion path-stepper cluster*.
 
 ## Layout of the repository
