@@ -52,8 +52,8 @@ step found every engine stage up to date (45 s), as stages follow content.
 
 .. code-block:: text
 
-   01 engine-final PASS, 45 s              08 signoff-jps_cluster PASS, 1411 s (drc)
-   02 check-utilization PASS               08 signoff-jps_cluster_saturate PASS (only bench,gatesim), 229 s
+   01 engine-final PASS, 45 s              08 signoff-jps_cluster PASS, 1417 s
+   02 check-utilization PASS, 2 s          08 signoff-jps_cluster_saturate PASS (only bench,gatesim), 229 s
    02 engine-views PASS, 281 s             09 check-bus-plan FAIL, 2 s
    02 scan-shift-engine PASS, 178 s        10 scan-shift-cluster PASS, 1759 s
    02 signoff-jps_engine PASS, 408 s       13 check-clock-skew PASS, 13 s
