@@ -90,7 +90,7 @@ run 13, engine            e2171df   sign-off (PASS)    +11.9   0.0    +0.1   0  
 run 13, top               e2171df   sign-off (PASS)    +114.7  0.0    +5.5   0         0      222.5 x 445.0 um  r25_ring_write_in_reset.rst
 run 13, flat              e2171df   flat timing        +112.9  0.0    +3.9   n/a       n/a    n/a               r25_ring_write_in_reset.rst
 run 13, hand-off          e2171df   hand-off (PASS)    n/a     n/a    n/a    n/a       n/a    222.5 x 445.0 um  r25_ring_write_in_reset.rst
-cluster views, scratch    57036c0   views check, TT    n/a     n/a    n/a    n/a       n/a    n/a               r25_ring_write_in_reset.rst
+cluster views, scratch    3671f2a   views check, TT    n/a     n/a    n/a    n/a       n/a    n/a               r25_ring_write_in_reset.rst
 run 13, engine --release  786ae78   sign-off (PASS)    +11.9   0.0    +0.1   0         0      105.4 x 101.5 um  r25_ring_write_in_reset.rst
 run 13, top --release     786ae78   sign-off (PASS)    +114.7  0.0    +5.5   0         0      222.5 x 445.0 um  r25_ring_write_in_reset.rst
 run 13, hand-off, fixed   786ae78   hand-off (PASS)    n/a     n/a    n/a    n/a       n/a    222.5 x 445.0 um  r25_ring_write_in_reset.rst

@@ -177,7 +177,7 @@ rising arrival at a 30 ps clock edge then read 253.79 ps at every load from
 5.76, 10 and 11.52 fF, and with a ``set_load`` after the constraints only
 (none in them) 243.12, 250.55 and 253.22 ps. So the view's low-load columns
 were those of 10 fF, and its interpolation towards 11.52 fF ran below the
-netlist. 57036c0 puts each session's load in place of the constraints'
+netlist. 3671f2a puts each session's load in place of the constraints'
 ``set_load`` lines. The TT view check on this run's databases, in a scratch
 session outside the provenance hold, then gave at most 0.50 ps (an input's
 hold check) and 0.41 ps on any late output, against 0.79 ps before. The
@@ -186,7 +186,7 @@ engine views' load columns rise with the load, and their writer is unchanged.
 Release runs and hand-off on 786ae78
 ------------------------------------
 
-In a second clone at 786ae78 (57036c0 and the pending rows on top of
+In a second clone at 786ae78 (3671f2a and the pending rows on top of
 e2171df), with ``build/`` linked to run 13's build folder and the locked
 limits beside it, both release runs ran side by side with their own output
 folder, and ``make handoff`` then read those two folders:

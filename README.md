@@ -95,7 +95,7 @@ Release 1.1 is **not marked**. Its first candidate, 5ab5cbf on run 12's
 layouts, passed both release runs and failed its hand-off on the cluster view
 check (up to 1.35 ps against 1 ps, runs/r24_release_1_1.rst). The view writer
 measured the cluster's outputs below 10 fF at the constraints' 10 fF; each
-load session now puts its load where the constraints set theirs (57036c0).
+load session now puts its load where the constraints set theirs (3671f2a).
 On run 13's layouts, in a clone of 786ae78 with the locked limits beside it,
 the release runs and the hand-off gave (runs/r25_ring_write_in_reset.rst):
 
@@ -150,7 +150,7 @@ setup margins are thin.
 | Timing exceptions | each with a reason, no same-clock path | 80 excepted endpoints, none same-clock (`check-exceptions`) |
 | Engine clock pins | within 10 ps | 5.3 ps at SS, 4.9 ps at TT, 4.6 ps at FF, late arrivals (`check-clock-skew`) |
 | Flat timing across both levels | no negative slack, budgets held | every path met: setup +112.9 ps at SS, hold +3.9 ps at FF inside an engine, +5.5 ps from a port (shift), jumpers hold +48.4 ps or more; 257,608 nets with parasitics and none without; 4,345 boundary nets' wire capacitance equal to the two files' sum; every partition budget point held at every placement (tightest `res_out` at FF, 3.8 ps over its 40 ps point) |
-| Views against the netlists | no arc more than 1 ps more optimistic | engine: at most 0.56 ps, 15,352 figures a corner in `func` (`check-views`); cluster: at most 0.50 ps (TT, hold check of `scan_in[34]`), about 5,140 figures a session (`check-views-cluster` in `make handoff` on the release runs of 786ae78; 0.85 ps in run 13's own hand-off, before 57036c0); release 1.0's engine views up to 26.9 ps optimistic in hold (SS, runs/r23_scratch_run_11.rst) |
+| Views against the netlists | no arc more than 1 ps more optimistic | engine: at most 0.56 ps, 15,352 figures a corner in `func` (`check-views`); cluster: at most 0.50 ps (TT, hold check of `scan_in[34]`), about 5,140 figures a session (`check-views-cluster` in `make handoff` on the release runs of 786ae78; 0.85 ps in run 13's own hand-off, before 3671f2a); release 1.0's engine views up to 26.9 ps optimistic in hold (SS, runs/r23_scratch_run_11.rst) |
 | Boundary groups, views against flat | views at most 5 ps more slack than flat in any boundary group | **fail** in one group: engine to engine setup +5.9 ps at TT and +7.6 ps at FF (slack 848.5 and 908.3 ps, `res_in_data[165]`); every SS group and every hold group within +1.9 ps (run 10's views without derates: +36.0 ps, runs/r19_flat_boundary.rst) |
 | Edges at the engine bus inputs | (reported) | flat, at the engine's own input cells: `bc_in` row 0 251.2 ps at SS and 187.2 ps at FF, rows 1 to 3 130.8 ps at SS; `res_in` 231.4 ps at SS (149 to 160 ps at the pins with the views, where the engine is closed for 320 and 200 ps) |
 | Scan shift through every chain | all chains | engine 4 of 4; cluster 36 of 36 (`scan-shift-cluster`) |
@@ -207,7 +207,7 @@ paths and power through them are estimates, as are the power figures, which use
   constraints' derates gives other delays than the constraints' own
   `set_load`, so each output load is measured in a session of its own (seven
   a corner), and the cluster's sessions put their load in place of the
-  constraints' `set_load` lines (57036c0). The engine's writer, whose load
+  constraints' `set_load` lines (3671f2a). The engine's writer, whose load
   columns rise with the load, was not changed.
 - A view has one clock-to-output arc per edge, and its early arrivals come
   from one early derate on its cell. For the engine that is 0.89 (0.8940
