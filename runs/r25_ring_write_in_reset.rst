@@ -217,6 +217,14 @@ views were not rewritten (their inputs are unchanged), and their check gave
 run 12's figures (at most 0.56 ps). No release is marked on these layouts,
 because ``make signoff`` of e2171df failed two project checks.
 
+Layout pictures
+---------------
+
+runs/jps_cluster_route.png and runs/jps_engine_route.png are drawn from run
+13's final GDS of each level by flow/pictures/gds_image.py with the arguments
+of the ``make pictures`` rule. The engine's picture is byte for byte run 12's,
+as the engine build repeated.
+
 What failed or went unchecked
 -----------------------------
 
