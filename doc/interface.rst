@@ -550,11 +550,11 @@ RTL freeze
 
 The RTL is frozen from commit ``b0a2586`` on. A later change to ``rtl/`` needs
 a reason from a report, a review or a failing test, and is recorded in the
-run records. One has been made since: the engine's assertions check only
-after the first reset cycle (commit ``ca9c92c``), because the top's
-gate-level runs from a random start failed on them before reset had reached
-the engine. It changes no logic. The outlines that the frozen RTL is built in are these (Floorplan
-section of the design document):
+run records. Two have been made since: the engine's assertions check only
+after the first reset cycle (commit ``ca9c92c``, no change of logic), and
+the ring node refuses writes while the core is in reset (commit
+``d520c1a``), the rule given in Register ring. The outlines that the frozen
+RTL is built in are these (Floorplan section of the design document):
 
 ========================  ============  ============  ===========
 Level                     Width (um)    Height (um)   Area (um2)

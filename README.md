@@ -87,7 +87,10 @@ handoff: PASS, views in build/handoff
 faults that the review of release 1.0 found (design review, rows R18 and
 R19): its provenance check passes without a report, and its Liberty views
 carry no on-chip variation (up to 26.9 ps optimistic in hold at SS against
-the engine's own netlist). Release 1.0 stays as described above.
+the engine's own netlist). Its ring node, like release 1.0's, answers a
+write made while the core is in reset with operation 2 and drops it; the RTL
+from d520c1a on refuses it (operation 4). Release 1.0 stays as described
+above.
 
 ## Release 1.1 (not marked)
 
