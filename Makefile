@@ -52,7 +52,8 @@ engine-outline: engine-synth
 # The flow tracks neither the outline nor the scan hooks, so a change to one
 # of these clears the floorplan and every stage after it.
 ENGINE_LAYOUT_INPUTS = flow/jps_engine/config.mk flow/jps_engine/outline.mk \
-  flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl
+  flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl \
+  flow/scripts/engine_gpl_post.tcl flow/scripts/port_buffers.tcl
 
 $(ENGINE_WORK)/layout_inputs.stamp: $(ENGINE_LAYOUT_INPUTS)
 	$(ENGINE_FLOW) clean_floorplan clean_place clean_cts clean_route clean_finish

@@ -60,7 +60,7 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/engine_gpl_post.tcl
 export PRE_RESIZE_TCL     = $(PROJECT_DIR)/flow/scripts/scan_enable_tree.tcl
 export SCAN_CHAINS        = 4
 
