@@ -97,11 +97,19 @@ ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/jps_engine/eco
 .PHONY: engine-eco
 engine-eco: $(ENGINE_ECO_RESULTS)/6_final.gds
 
-$(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb flow/scripts/engine_eco.tcl \
+# Round one repairs and routes every signal wire again; round two, in a
+# session of its own, repairs on round one's extraction and routes only the
+# nets that it changed.
+$(ENGINE_ECO_RESULTS)/6_1_eco1.odb: $(ENGINE_RESULTS)/6_final.odb flow/scripts/engine_eco.tcl \
   flow/scripts/route_drc_repair.tcl flow/scripts/route_drc_window.tcl constraints/jps_engine.sdc
 	mkdir -p $(ENGINE_ECO_RESULTS) $(ENGINE_WORK)/logs/asap7/jps_engine/eco $(ENGINE_WORK)/reports/asap7/jps_engine/eco
 	$(ENGINE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/engine_eco.tcl \
 	  ENGINE_ECO_SOURCE=$(ENGINE_RESULTS) RUN_LOG_NAME_STEM=6_eco
+
+$(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_RESULTS)/6_1_eco1.odb flow/scripts/engine_eco_round2.tcl \
+  flow/scripts/route_drc_repair.tcl flow/scripts/route_drc_window.tcl constraints/jps_engine.sdc
+	$(ENGINE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/engine_eco_round2.tcl \
+	  RUN_LOG_NAME_STEM=6_eco2
 	$(ENGINE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # Flows of the other levels

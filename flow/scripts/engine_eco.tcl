@@ -1,5 +1,5 @@
-# Timing ECO on the routed engine: setup and hold repair against extracted
-# parasitics, then an incremental route of the touched nets
+# Timing ECO on the routed engine, round one: setup and hold repair against
+# extracted parasitics, then every signal wire routed again
 
 set ::engine_eco_script [file normalize [info script]]
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -154,6 +154,6 @@ global_connect
 check_placement -verbose
 
 # Extraction drops the router's patches, so the database is written first.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-extracted_slack after
+# Round two (engine_eco_round2.tcl) starts from this database and extraction.
+orfs_write_db $::env(RESULTS_DIR)/6_1_eco1.odb
+extracted_slack round1
