@@ -17,12 +17,12 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/jps_engine.sdc"]
+sdc = ["constraints/jps_engine.sdc", "constraints/jps_engine_outputs.sdc"]
 vars = { SIGNOFF_MODE = "func" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/jps_engine.sdc"]
+sdc = ["constraints/jps_engine.sdc", "constraints/jps_engine_outputs.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # Partition port budgets, one set for every placement of the engine: 300 ps

@@ -22,6 +22,12 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) flow
 source $::env(ENGINE_SDC)
+# Output edge budgets of the outputs that drive a neighbour through a jumper.
+# On the engine of ef4f952 res_in_ready[0] reached the engine above with
+# 90.0 ps at SS against its 80 ps (top sign-off of that run): its BUFx2
+# drives 59 um of M3, whose capacitance rose from 5.7 to 9.8 fF once the
+# input buffers sat at the north pins.
+source $::env(PROJECT_DIR)/constraints/jps_engine_outputs.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -77,6 +83,7 @@ set cells_before [cell_states $block]
 set pins_before [net_pins $block]
 
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup_margin 5 -hold_margin 10 -max_buffer_percent 10 -verbose
 detailed_placement
 check_placement -verbose
