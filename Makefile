@@ -108,7 +108,7 @@ $(ENGINE_ECO_RESULTS)/6_1_eco1.odb: $(ENGINE_RESULTS)/6_final.odb flow/scripts/e
 
 $(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_RESULTS)/6_1_eco1.odb flow/scripts/engine_eco_round2.tcl \
   flow/scripts/route_drc_repair.tcl flow/scripts/route_drc_window.tcl constraints/jps_engine.sdc \
-  constraints/jps_engine_outputs.sdc
+  constraints/jps_engine_outputs.sdc flow/scripts/jumper_outputs.tcl
 	$(ENGINE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/engine_eco_round2.tcl \
 	  RUN_LOG_NAME_STEM=6_eco2
 	$(ENGINE_FLOW) FLOW_VARIANT=eco do-6_report do-gds

@@ -83,7 +83,8 @@ set cells_before [cell_states $block]
 set pins_before [net_pins $block]
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+source $::env(PROJECT_DIR)/flow/scripts/jumper_outputs.tcl
+jumper_output_buffers
 repair_timing -setup_margin 5 -hold_margin 10 -max_buffer_percent 10 -verbose
 detailed_placement
 check_placement -verbose
