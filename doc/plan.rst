@@ -468,6 +468,21 @@ which runs over the macros because their obstructions stop at M4. The south
 edge carries about 520 pins against about 2,040 M5 tracks over 98 um, so the
 pins take about one track in four.
 
+Each data input's first cell is a buffer of its own in the row nearest its
+pin, so that the engine's wire between a pin and its first cell stays short.
+The flow adds these buffers ahead of global placement, and the placer pulls
+them towards their loads; after global placement they go back to the row
+point nearest their pin (``flow/scripts/port_buffers.tcl``), and detailed
+placement legalizes them. Behind each buffer the engine's own repair drives
+the wire to the loads. The views give the top's driver as an edge at the pin,
+and a long wire from the pin to the first cell would slow that edge inside
+the engine where the views cannot see it. On the first build with these
+buffers (42847af, runs/ record 26) the mean distance from pin to buffer fell
+from 22.3 um to 6.4 um; pins over the east macros are furthest from a row, up
+to 24.5 um. Outputs are not moved: the views measure each output through the
+engine's own wire at every load, and an output that drives a neighbour
+through a jumper is held to an edge budget (Partition port budgets).
+
 Cluster outline
 ~~~~~~~~~~~~~~~
 
@@ -741,6 +756,16 @@ on every input, because the groups differ by a factor of five.
 In run 13 the views sessions of flat timing measured 251.1 ps at row 0 and
 124.8 ps at rows 1 to 3 on ``bc_in_*``, and 159.9 ps on ``res_in_*`` (SS, at
 the pins); the other groups were not measured in that run.
+
+An output that reaches a neighbouring engine does so through an abutment
+jumper, a fixed M5 wire without a buffer that the top cannot repair, so the
+edge at the output pin is the edge at the neighbour's input. Each such output
+therefore carries its receiving input's budget
+(``constraints/jps_engine_outputs.sdc``): ``bc_out_*`` 320 ps, ``res_out_*``
+200 ps and ``res_in_ready`` 80 ps. The engine's sign-off judges them in both
+modes, and the ECO's second round buffers at its pin any such output whose
+edge exceeds 90% of its budget. In run 14 (ef4f952), before this budget,
+``res_in_ready[0]`` reached the engine above with 90.0 ps at SS.
 
 The broadcast budget is the kit's own transition limit. A lower one made the
 top buffer 422 nets under the strip in an earlier trial, and global routing

@@ -94,4 +94,9 @@ cluster views, scratch    3671f2a   views check, TT    n/a     n/a    n/a    n/a
 run 13, engine --release  786ae78   sign-off (PASS)    +11.9   0.0    +0.1   0         0      105.4 x 101.5 um  r25_ring_write_in_reset.rst
 run 13, top --release     786ae78   sign-off (PASS)    +114.7  0.0    +5.5   0         0      222.5 x 445.0 um  r25_ring_write_in_reset.rst
 run 13, hand-off, fixed   786ae78   hand-off (PASS)    n/a     n/a    n/a    n/a       n/a    222.5 x 445.0 um  r25_ring_write_in_reset.rst
+engine, buffers at pins   42847af   sign-off (FAIL)    +9.0    0.0    -3.1   0         0      105.4 x 101.5 um  r26_port_buffers.rst
+bus guides, scratch       96d4de0   detailed route     n/a     n/a    n/a    0         n/a    222.5 x 445.0 um  r26_port_buffers.rst
+run 14, engine            ef4f952   sign-off (PASS)    +8.8    0.0    +1.3   0         0      105.4 x 101.5 um  r26_port_buffers.rst
+run 14, top               ef4f952   sign-off (FAIL)    +66.8   0.0    +7.1   0         0      222.5 x 445.0 um  r26_port_buffers.rst
+run 14, flat              ef4f952   flat timing        +64.8   0.0    +4.2   n/a       n/a    n/a               r26_port_buffers.rst
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================

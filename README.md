@@ -11,6 +11,19 @@ byte-wide register ring on its own clock gives status and error bits.
 
 ## Status
 
+Run 14, `make signoff` of ef4f952 (record runs/r26_port_buffers.rst), holds
+the engine with its input buffers at their pins (42847af) and a second ECO
+round (ef4f952). The engine signed off (setup +8.8 ps, hold +1.3 ps), flat
+timing's boundary groups were all within +2.0 ps, and the top did not sign
+off: `electrical` failed at `res_out_ready[0]` of six engines (90.0 ps at SS
+against 80 ps, reached from the engine below through a jumper), and `record`
+on setup slack (+66.8 ps) and wire length (93,820 um) beyond the tolerances
+recorded from run 12. fda7d68 and 9426350 give the engine's jumper outputs
+an edge budget and buffer those over it; no top sign-off has run with them.
+96d4de0 adds guides on the planned layers for the bus runs; no `make signoff`
+has run with it either. Run 13 below is the last `make signoff` in which both
+levels signed off.
+
 Run 13, `make signoff` of e2171df in a fresh clone with `build/` a link to an
 empty folder and the locked limits beside it (record
 runs/r25_ring_write_in_reset.rst), on 2026-12-26. Its layouts carry the ring
@@ -166,36 +179,54 @@ paths and power through them are estimates, as are the power figures, which use
 
 ## Open items
 
-`signoff/pending` holds two rows of the project's own, `bus_plan_layers` and
-`flat_views` (below). Weaknesses and deviations that are written down:
+`signoff/pending` holds three rows of the project's own, `bus_plan_layers`,
+`flat_views` and `jumper_output_edges` (below). Weaknesses and deviations that
+are written down:
 
-- Run 13, the `make signoff` of one unchanged commit, ended FAIL in the two
-  project checks below. Both levels signed off and the hand-off passed.
+- Run 14's top did not sign off (`electrical` at six jumper inputs, and
+  `record`), so it has no hand-off; run 13 is the last `make signoff` with
+  both levels signed off and its hand-off passed.
+- Jumper output edges (`jumper_output_edges`). An engine output that drives a
+  neighbour through an abutment jumper reaches that input with its own edge,
+  since the jumper is a fixed wire the top cannot buffer. In run 14
+  `res_in_ready[0]` (a BUFx2 59 um from its pin over M3, whose capacitance
+  rose from 5.7 to 9.8 fF beside the new input wires) reached
+  `res_out_ready[0]` of the engine above with 90.0 ps at SS against 80 ps.
+  From fda7d68 and 9426350 these outputs carry their receiving input's budget
+  (constraints/jps_engine_outputs.sdc, judged by the engine's sign-off), and
+  the engine's ECO round two buffers at its pin any over 90% of it. No top
+  sign-off has run with them.
 - The bus plan's layers (`bus_plan_layers`). The flow types the spine and
   strip result runs as clock nets while they are globally routed, the only
   per-net layer range of this router, and every run keeps to M4 to M7 in
   global routing. The detailed router has no per-net range and leaves short
-  pieces on M3 and M2: on run 13's top 6 of 24 spine runs (0.56 um of M3) and
-  55 of 784 strip result runs (28.4 um of M3, 0.7 um of M2), so
-  `check-bus-plan` fails on the routed top and `make signoff` fails at that
-  step. The likely fix, routing these runs as fixed wires as the jumpers are,
-  has not been tried. If a later router changes how it reads a net's type,
-  only `check-bus-plan --guides` would show it.
-- Flat timing's boundary groups against the views (`flat_views`). Every SS
-  group and every hold group is within 1.9 ps (run 13), but engine-to-engine
-  setup through `res_in_data[165]` has 5.9 ps more slack with the views at TT
-  and 7.6 ps at FF, against the 5 ps rule (slack 848.5 and 908.3 ps). That
-  pin has 22.6 fF of the engine's own wire before its first cell. The views
-  give the top's driver as a ramp at the pin (150 ps at TT), while flat
-  timing carries the driver's waveform through that wire (223 ps at the first
-  cell), and the view's falling setup table rises about 0.095 ps for each ps
-  of edge there, which makes the 6 to 7 ps. An input buffer at the pin inside
-  the engine, or views measured with the top's driver, are untried. Run 10's
-  views, without derates, failed by 36.0 ps (runs/r19_flat_boundary.rst).
+  pieces on M3 and M2: on run 14's top 54 of 784 strip result runs and 6 of
+  24 spine runs, so `check-bus-plan` fails on the routed top and `make
+  signoff` fails at that step. Of the 76 pieces on run 13's top, 59 were M3
+  jogs of at most 0.5 um between M4 tracks where the guide lay on M4 alone,
+  and 12 were pin stubs of 1.07 to 1.78 um. From 96d4de0 every run net also
+  gets M5 guides over its M4 guides and M4 guides under its M5 guides; in a
+  scratch detailed route of 42847af's global-routed top that left 18 strip
+  runs and no spine run off their layers, against 52 and 6. A second scratch
+  step, obstructions over the 21 remaining pieces away from pins and a route
+  of their 15 nets again, left 7 (3 stubs); it is not in the flow. No `make
+  signoff` has run with the guides. If a later router changes how it reads a
+  net's type, only `check-bus-plan --guides` would show it.
+- Flat timing's boundary groups against the views (`flat_views`). Run 13
+  failed the 5 ps rule in engine-to-engine setup (+5.9 ps at TT, +7.6 ps at
+  FF through `res_in_data[165]`, which had 22.6 fF of the engine's wire
+  ahead of its first cell, where the views' ramp at the pin cannot see it).
+  From 42847af each input buffer sits at the row point nearest its pin
+  (mean 6.4 um from it, 22.3 um before), and in run 14 every group was within
+  +2.0 ps (engine-to-engine setup -0.2, -0.1 and +0.2 ps). That pass is not
+  counted, because a second flat-timing run started by hand wrote into the
+  same folder while the step ran. Run 10's views, without derates, failed by
+  36.0 ps (runs/r19_flat_boundary.rst).
 - The top's ECO round two meets the router's DRT-1231 (a pin without access
   point on a net the round did not touch) by starting the round again with
   that net routed as well (42e9703), and the engine's ECO does the same in
-  its route and its repair rounds (0a4cfbb). The router raises the error when
+  its route and its repair rounds (0a4cfbb) and, from ef4f952, in its second
+  round, a session of its own that routes again only the nets it changed. The router raises the error when
   none of a pin's access points lies in the routing window that holds the
   pin; why that happened on the top's flop was not found. The engine's
   handling has been run only with a stub router, since the engine's ECO has
@@ -230,11 +261,12 @@ paths and power through them are estimates, as are the power figures, which use
   this is the cause of the flat hold inside an engine being 0.9 to 4.7 ps
   below the engine's own (runs/r21_flat_hold_engine.rst). The engine's
   constraints were not changed.
-- The engine's margins are thin: setup +11.9 ps at SS in runs 12 and 13
-  (the same build, repeated; +13.1 ps in run 11, +10.2 ps in run 10, +5.9 ps
-  in run 8), and hold +0.1 ps at FF on the input budget of `bc_in_data[45]`
-  (the flow's own figure after its ECO was +2.6 ps, under its 10 ps target).
-  Inside the engine, flat hold is +3.9 ps at FF (run 13).
+- The engine's margins are thin: setup +8.8 ps at SS and hold +1.3 ps at FF
+  in run 14 (+11.9 and +0.1 ps in runs 12 and 13, the same build repeated;
+  setup +13.1 ps in run 11, +10.2 ps in run 10, +5.9 ps in run 8). The ECO's
+  second round stopped short of its 10 ps hold target at the feedthrough
+  stations' inputs (+4.4 ps on its own extraction, RSZ-0064). Inside the
+  engine, flat hold is +4.2 ps at FF (run 14).
 - Stages follow content, not dates (c26870c): before make reads a rule, every
   file of the repository whose content equals the one last seen gets that
   content's date back (flow/scripts/content_dates.py, manifest
