@@ -7,7 +7,7 @@ Placement figures have ideal clocks and estimated parasitics. The record of
 each run is the file named in the last column. The layout pictures of the
 placed levels are jps_engine_place.png (run R02) and jps_cluster_place.png
 (run R03), of the routed levels jps_engine_route.png and jps_cluster_route.png
-(written by flow/pictures/gds_image.py, the ``make pictures`` rule, from the final GDS of run 13, record R25). Routed figures are sign-off's, with
+(written by flow/pictures/gds_image.py, the ``make pictures`` rule, from the final GDS of run 14b, record R26). Routed figures are sign-off's, with
 extracted parasitics.
 
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================
@@ -99,4 +99,8 @@ bus guides, scratch       96d4de0   detailed route     n/a     n/a    n/a    0  
 run 14, engine            ef4f952   sign-off (PASS)    +8.8    0.0    +1.3   0         0      105.4 x 101.5 um  r26_port_buffers.rst
 run 14, top               ef4f952   sign-off (FAIL)    +66.8   0.0    +7.1   0         0      222.5 x 445.0 um  r26_port_buffers.rst
 run 14, flat              ef4f952   flat timing        +64.8   0.0    +4.2   n/a       n/a    n/a               r26_port_buffers.rst
+run 14b, engine           9426350   sign-off (PASS)    +8.3    0.0    +1.5   0         0      105.4 x 101.5 um  r26_port_buffers.rst
+run 14b, top              9426350   sign-off (record)  +68.5   0.0    +7.1   0         0      222.5 x 445.0 um  r26_port_buffers.rst
+run 14b, flat             9426350   flat timing        +66.5   0.0    +4.2   n/a       n/a    n/a               r26_port_buffers.rst
+run 14b, top --record     9426350   sign-off (PASS)    +68.5   0.0    +7.1   0         0      222.5 x 445.0 um  r26_port_buffers.rst
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================

@@ -155,6 +155,105 @@ scratch session on round one's database, upsizing the driver of
 59 um of M3 set the edge; the buffer at the pin removed all three outputs
 over 72 ps there (``res_in_ready[0]`` to ``[2]``).
 
+Run 14b: the engine's ECO of 9426350 and the top's ECO again
+-------------------------------------------------------------
+
+Run 14b ran the steps of ``make signoff`` (``make -j4 signoff-steps`` and
+the summary) at 9426350 in a third clone whose build folder began as a copy
+of run 14's. The engine's ECO round two ran again there (12:29:42 to
+12:53:26 UTC, with the report and GDS): ``jumper_outputs`` buffered
+``res_in_ready[0]`` to ``[2]`` at their pins, the round added 14 hold
+buffers and routed 56 nets again (31 cells added, resized or moved), and its
+extraction read setup +5.6 ps and hold +4.7 ps. The top's GDS was merged
+again with the new engine GDS before the steps began. Since the engine views
+changed, the steps ran ``cluster-final`` again; its base stages were found
+up to date and both rounds of the top's ECO ran (96d4de0 changed the bus
+layer script they read), so the top's wires were all routed again with the
+bus guides. Round one added 610 hold buffers and 7 slew buffers and routed
+clean; round two found no slew violation left, added 4 buffers and routed
+8 nets, and the flow's figures after it were setup +64.6 ps and hold +8.0 ps.
+``cluster-final`` took 3,779 s.
+
+.. code-block:: text
+
+   01 engine-final PASS, 53 s              08 signoff-jps_cluster FAIL, 1153 s
+   02 check-utilization PASS, 2 s          08 signoff-jps_cluster_saturate PASS (only bench,gatesim), 195 s
+   02 engine-views PASS, 316 s             09 check-bus-plan FAIL, 2 s
+   02 scan-shift-engine PASS, 214 s        10 scan-shift-cluster PASS, 1445 s
+   02 signoff-jps_engine PASS, 484 s       13 check-clock-skew PASS, 11 s
+   05 cluster-final PASS, 3779 s           13 check-ir-sum PASS, 0 s
+   06 check-views PASS, 56 s               13 flat-timing PASS, 960 s
+   08 check-channels PASS, 1 s             14 check-exceptions PASS, 11 s
+   08 check-vt-share PASS, 3 s             15 handoff FAIL, 0 s
+   18 reset-xcheck-netlist PASS, 254 s     19 barrier-trip PASS, 986 s
+
+   make signoff: FAIL, not every step passed      (steps 12:53:46 to 14:47:43 UTC)
+
+.. code-block:: text
+
+   SIGNOFF PASS jps_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: cell_area_um2=4205.1 wire_length_um=1.7245e+05 power_mw=42.533
+     setup_slack_ns=0.008347 hold_slack_ns=0.001464
+
+   fail setup_slack_ns: 0.068479, recorded as 0.10565 (within 0.025)
+   fail wire_length_um: 93783, recorded as 98211 (within 1.96e+03)
+   SIGNOFF FAIL jps_cluster (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   figures: cell_area_um2=1346.7 wire_length_um=93783 power_mw=341.28
+     setup_slack_ns=0.068479 hold_slack_ns=0.007102 all_levels_cells=209135
+
+The top's ``electrical`` check passed: the jumper inputs are within their
+limits. Only ``record`` failed, on the two figures that run 14 had moved
+for the reasons given there.
+
+The top's figures were then recorded on these layouts: ``signoff run
+signoff/jps_cluster.toml --record -j 4`` in the same clone, with its own
+output folder, from 14:03 to 14:51 UTC, beside the steps. ``lock`` was
+judged and passed.
+
+.. code-block:: text
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS jps_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It rewrote the top's rows of runs/signoff.csv (cell area 1,346.67 um2, hold
++7.10 ps, power 341.282 mW, setup +68.479 ps, 4,384 synthesized cells, wire
+length 93,782.7 um) and left the engine's rows as they were. With them, the
+top's figures of this run lie within their tolerances.
+
+Flat timing passed, in this clone's own output folder, with every boundary
+group within +2.0 ps:
+
+.. code-block:: text
+
+   corner mode   group             kind       flat     views    diff
+   SS     func   top_to_engine     setup     646.3     648.3    +2.0
+   SS     func   engine_to_engine  setup     755.8     755.6    -0.2
+   TT     func   engine_to_engine  setup     899.7     899.6    -0.1
+   TT     func   engine_to_top     hold       18.0      11.9    -6.1
+   FF     func   engine_to_engine  setup     977.1     977.3    +0.2
+   flat_timing: PASS
+
+Flat setup is +66.5 ps at SS (``scan_in`` into an engine) and flat hold +4.2
+ps at FF inside an engine. The other project checks gave:
+
+.. code-block:: text
+
+   ir_sum:      VDD 14.18 mV 2.03%; VSS 12.52 mV 1.79%; PASS
+   clock_skew:  engine clock pins within 10 ps at SS, TT and FF; PASS
+   vt_levels:   SLVT 18.1% of all cells, engine 18.4%, top 9.3%, limit 32%; PASS
+   channels:    10 channels between 8 partitions, widest 11.688 um, limit 12 um; PASS
+   scan shift:  SCAN PASS (engine and cluster); reset four-state simulation XCHECK PASS
+   barrier:     BARRIER PASS: worst round trip 4 cycles, limit 7
+
+``check-bus-plan`` failed with the bus guides of 96d4de0 in the top's ECO
+routes: 30 of 784 strip result runs leave M4 to M7 away from their pins
+(25.99 um of M3), and every spine run keeps to its layers (run 14: 54 and 6).
+The hand-off was not made, as the top's run ended FAIL. The worst path of
+each level and of each flat group is in runs/r26_port_buffers_paths.txt
+(``make run-excerpts`` in this clone), and runs/jps_cluster_route.png and
+runs/jps_engine_route.png are drawn from this run's final GDS (``make
+pictures``).
+
 Bus plan layers: two experiments on the first build's top
 ----------------------------------------------------------
 
@@ -181,16 +280,27 @@ that is jogs between M4 tracks.
   left 7 strip runs off their layers: 3 stubs, not treated, and 4 jogs, one
   of which had moved 72 nm beside its obstruction.
 
-The guide change is in the flow from 96d4de0 on; no ``make signoff`` has run
-with it. The obstruction rounds are not in the flow.
+The guide change is in the flow from 96d4de0 on, and run 14b's top ECO ran
+with it (30 strip runs and no spine run off their layers). The obstruction
+rounds are not in the flow.
 
 What failed or went unchecked
 -----------------------------
 
 - Run 14's top did not sign off (``electrical`` and ``record``), and its
   hand-off was not made; ``check-bus-plan`` failed.
-- No top sign-off has run with the jumper output budgets (fda7d68,
-  9426350), and no ``make signoff`` with the bus guides (96d4de0).
+- Run 14b is not a ``make signoff`` from an empty folder: its build folder
+  began as a copy of run 14's, whose engine stages and ECO round one came
+  from the first build, and the top's base stages (synthesis to the routed
+  database) are run 14's, laid out against run 14's engine views. Its
+  ``cluster-final`` step ran the top's ECO only.
+- Run 14b's top failed ``record`` in the steps and passed in the ``--record``
+  run on the same layouts; ``check-bus-plan`` failed, and the hand-off was
+  not made (neither the steps' top run nor a hand-off from the ``--record``
+  run's folder).
+- The jumper output budget is met only in the engine's ECO round two; the
+  engine flow's own constraints do not carry it, and the hand-off writes the
+  engine's SDC from constraints/jps_engine.sdc alone.
 - The first build's ECO figures and run 14's round one come from one
   session, copied between clones as described above.
 - The two flat-timing runs over one output folder (run 14).

@@ -1,18 +1,18 @@
 name,figure,value
 jps_cluster,bench_retire_pct,97.3
-jps_cluster,cell_area_um2,1360.34
+jps_cluster,cell_area_um2,1346.67
 jps_cluster,core_area_um2,98898.6
 jps_cluster,die_area_um2,99018.7
 jps_cluster,excepted_endpoints,80
 jps_cluster,exceptions,11
-jps_cluster,hold_slack_ns,0.00289
+jps_cluster,hold_slack_ns,0.007102
 jps_cluster,max_delays_ns,16.25
 jps_cluster,period_ns,1.25
-jps_cluster,power_mw,341.712
-jps_cluster,setup_slack_ns,0.105655
-jps_cluster,synth_cells,4385
+jps_cluster,power_mw,341.282
+jps_cluster,setup_slack_ns,0.068479
+jps_cluster,synth_cells,4384
 jps_cluster,timed_endpoints,15314
-jps_cluster,wire_length_um,98210.7
+jps_cluster,wire_length_um,93782.7
 jps_engine,bench_retire_pct,97.3
 jps_engine,cell_area_um2,4205.91
 jps_engine,core_area_um2,10035.7

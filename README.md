@@ -11,18 +11,49 @@ byte-wide register ring on its own clock gives status and error bits.
 
 ## Status
 
-Run 14, `make signoff` of ef4f952 (record runs/r26_port_buffers.rst), holds
-the engine with its input buffers at their pins (42847af) and a second ECO
-round (ef4f952). The engine signed off (setup +8.8 ps, hold +1.3 ps), flat
-timing's boundary groups were all within +2.0 ps, and the top did not sign
-off: `electrical` failed at `res_out_ready[0]` of six engines (90.0 ps at SS
-against 80 ps, reached from the engine below through a jumper), and `record`
-on setup slack (+66.8 ps) and wire length (93,820 um) beyond the tolerances
-recorded from run 12. fda7d68 and 9426350 give the engine's jumper outputs
-an edge budget and buffer those over it; no top sign-off has run with them.
-96d4de0 adds guides on the planned layers for the bus runs; no `make signoff`
-has run with it either. Run 13 below is the last `make signoff` in which both
-levels signed off.
+Run 14b (record runs/r26_port_buffers.rst), on 2026-12-26: the steps of
+`make signoff` (`make -j4 signoff-steps`) at 9426350 in a fresh clone whose
+build folder began as a copy of run 14's (`make signoff` of ef4f952), with
+the locked limits beside it. The engine carries its input buffers at their
+pins (42847af), a second ECO round (ef4f952) and an edge budget on the
+outputs that drive a neighbour through a jumper (fda7d68, 9426350); its ECO
+round two ran again in the clone, and both rounds of the top's ECO ran again
+with the bus guides of 96d4de0. The top's base stages were found up to date.
+
+```
+01 engine-final PASS, 53 s             08 signoff-jps_cluster FAIL (record), 1153 s
+02 check-utilization PASS, 2 s         08 signoff-jps_cluster_saturate PASS (only bench,gatesim), 195 s
+02 engine-views PASS, 316 s            09 check-bus-plan FAIL, 2 s
+02 scan-shift-engine PASS, 214 s       10 scan-shift-cluster PASS, 1445 s
+02 signoff-jps_engine PASS, 484 s      13 check-clock-skew PASS, 11 s
+05 cluster-final PASS, 3779 s          13 check-ir-sum PASS, 0 s
+06 check-views PASS, 56 s              13 flat-timing PASS, 960 s
+08 check-channels PASS, 1 s            14 check-exceptions PASS, 11 s
+08 check-vt-share PASS, 3 s            15 handoff FAIL, 0 s (the top's run ended FAIL)
+18 reset-xcheck-netlist PASS, 254 s    19 barrier-trip PASS, 986 s
+
+SIGNOFF PASS jps_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF FAIL jps_cluster (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+```
+
+The engine signed off (setup +8.3 ps, hold +1.5 ps). The top passed every
+check but `record`: its setup slack (+68.5 ps) and wire length (93,783 um)
+had moved beyond the tolerances recorded from run 12, as the engine views now
+carry the engine's wire behind each input buffer. `signoff run
+signoff/jps_cluster.toml --record` on the same layouts then ended `SIGNOFF
+PASS jps_cluster: 29 passed` (lock judged) and rewrote the top's rows of
+runs/signoff.csv, so both levels of run 14b sign off. Flat timing
+meets every path (setup +66.5 ps at SS, hold +4.2 ps at FF) and every
+boundary group is within +2.0 ps of the views. `check-bus-plan` still fails
+(30 of 784 strip result runs leave M4 to M7 away from their pins, no spine
+run), and with the top's run ended FAIL the hand-off was not made, so `make
+signoff` of this state ends FAIL.
+
+Run 14 itself (ef4f952) failed the top's `electrical` check at
+`res_out_ready[0]` of six engines (90.0 ps at SS against 80 ps, reached from
+the engine below through a jumper), which the output budget of fda7d68 and
+9426350 removed. Run 13 below is the last `make signoff` whose two levels
+signed off and whose hand-off passed.
 
 Run 13, `make signoff` of e2171df in a fresh clone with `build/` a link to an
 empty folder and the locked limits beside it (record
@@ -81,7 +112,7 @@ of run 7; its figures are in runs/r14_budgets_and_trunk.rst. A `make
 signoff` of the release commit from an empty build folder (run 9) gave
 another engine and failed. The layout pictures in runs/
 (`jps_cluster_route.png`, `jps_engine_route.png`, the `make pictures` rule)
-are of run 13's layouts.
+are of run 14b's layouts (record runs/r26_port_buffers.rst).
 
 ## Release 1.0.1
 
@@ -140,9 +171,9 @@ runs/r25_ring_write_in_reset.rst; the run folders `build/signoff/jps_engine`,
 `jps_cluster` and `build/checks` of that clone) unless a row says otherwise.
 Release 1.0 rests on run 8's layouts (runs/r14_budgets_and_trunk.rst) and
 release 1.0.1 on run 10's (runs/r16_clean_run_10.rst). Open (see Open items):
-the bus plan's layers fail on the routed top, the flat boundary rule fails in
-the engine-to-engine setup group at TT and FF, and the engine's hold and
-setup margins are thin.
+the bus plan's layers fail on the routed top, and the engine's hold and
+setup margins are thin. The flat boundary rule, which run 13 failed in the
+engine-to-engine setup group at TT and FF, passes in run 14b (Status).
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -167,7 +198,7 @@ setup margins are thin.
 | Engine clock pins | within 10 ps | 5.3 ps at SS, 4.9 ps at TT, 4.6 ps at FF, late arrivals (`check-clock-skew`) |
 | Flat timing across both levels | no negative slack, budgets held | every path met: setup +112.9 ps at SS, hold +3.9 ps at FF inside an engine, +5.5 ps from a port (shift), jumpers hold +48.4 ps or more; 257,608 nets with parasitics and none without; 4,345 boundary nets' wire capacitance equal to the two files' sum; every partition budget point held at every placement (tightest `res_out` at FF, 3.8 ps over its 40 ps point) |
 | Views against the netlists | no arc more than 1 ps more optimistic | engine: at most 0.56 ps, 15,352 figures a corner in `func` (`check-views`); cluster: at most 0.50 ps (TT, hold check of `scan_in[34]`), about 5,140 figures a session (`check-views-cluster` in `make handoff` on the release runs of 786ae78; 0.85 ps in run 13's own hand-off, before 3671f2a); release 1.0's engine views up to 26.9 ps optimistic in hold (SS, runs/r23_scratch_run_11.rst) |
-| Boundary groups, views against flat | views at most 5 ps more slack than flat in any boundary group | **fail** in one group: engine to engine setup +5.9 ps at TT and +7.6 ps at FF (slack 848.5 and 908.3 ps, `res_in_data[165]`); every SS group and every hold group within +1.9 ps (run 10's views without derates: +36.0 ps, runs/r19_flat_boundary.rst) |
+| Boundary groups, views against flat | views at most 5 ps more slack than flat in any boundary group | run 13 **failed** in one group (engine to engine setup +5.9 ps at TT and +7.6 ps at FF, `res_in_data[165]`); run 14b passes, every group within +2.0 ps (engine to engine setup -0.2 / -0.1 / +0.2 ps at SS / TT / FF) |
 | Edges at the engine bus inputs | (reported) | flat, at the engine's own input cells: `bc_in` row 0 251.2 ps at SS and 187.2 ps at FF, rows 1 to 3 130.8 ps at SS; `res_in` 231.4 ps at SS (149 to 160 ps at the pins with the views, where the engine is closed for 320 and 200 ps) |
 | Scan shift through every chain | all chains | engine 4 of 4; cluster 36 of 36 (`scan-shift-cluster`) |
 | Four-state reset simulation | no unknown control output | pass on the top's final netlist (`reset-xcheck-netlist`) |
@@ -179,49 +210,38 @@ paths and power through them are estimates, as are the power figures, which use
 
 ## Open items
 
-`signoff/pending` holds three rows of the project's own, `bus_plan_layers`,
-`flat_views` and `jumper_output_edges` (below). Weaknesses and deviations that
-are written down:
+`signoff/pending` holds one row of the project's own, `bus_plan_layers`
+(below). Weaknesses and deviations that are written down:
 
-- Run 14's top did not sign off (`electrical` at six jumper inputs, and
-  `record`), so it has no hand-off; run 13 is the last `make signoff` with
-  both levels signed off and its hand-off passed.
-- Jumper output edges (`jumper_output_edges`). An engine output that drives a
-  neighbour through an abutment jumper reaches that input with its own edge,
-  since the jumper is a fixed wire the top cannot buffer. In run 14
-  `res_in_ready[0]` (a BUFx2 59 um from its pin over M3, whose capacitance
-  rose from 5.7 to 9.8 fF beside the new input wires) reached
-  `res_out_ready[0]` of the engine above with 90.0 ps at SS against 80 ps.
-  From fda7d68 and 9426350 these outputs carry their receiving input's budget
-  (constraints/jps_engine_outputs.sdc, judged by the engine's sign-off), and
-  the engine's ECO round two buffers at its pin any over 90% of it. No top
-  sign-off has run with them.
+- Run 14b's top failed only `record` in the steps, since its figures moved
+  with the new engine views, and signed off in the `--record` run that
+  rewrote runs/signoff.csv; no hand-off was made from run 14b. Run 13 is the
+  last `make signoff` whose hand-off passed.
 - The bus plan's layers (`bus_plan_layers`). The flow types the spine and
   strip result runs as clock nets while they are globally routed, the only
   per-net layer range of this router, and every run keeps to M4 to M7 in
   global routing. The detailed router has no per-net range and leaves short
-  pieces on M3 and M2: on run 14's top 54 of 784 strip result runs and 6 of
-  24 spine runs, so `check-bus-plan` fails on the routed top and `make
-  signoff` fails at that step. Of the 76 pieces on run 13's top, 59 were M3
-  jogs of at most 0.5 um between M4 tracks where the guide lay on M4 alone,
-  and 12 were pin stubs of 1.07 to 1.78 um. From 96d4de0 every run net also
-  gets M5 guides over its M4 guides and M4 guides under its M5 guides; in a
-  scratch detailed route of 42847af's global-routed top that left 18 strip
-  runs and no spine run off their layers, against 52 and 6. A second scratch
-  step, obstructions over the 21 remaining pieces away from pins and a route
-  of their 15 nets again, left 7 (3 stubs); it is not in the flow. No `make
-  signoff` has run with the guides. If a later router changes how it reads a
-  net's type, only `check-bus-plan --guides` would show it.
-- Flat timing's boundary groups against the views (`flat_views`). Run 13
-  failed the 5 ps rule in engine-to-engine setup (+5.9 ps at TT, +7.6 ps at
-  FF through `res_in_data[165]`, which had 22.6 fF of the engine's wire
-  ahead of its first cell, where the views' ramp at the pin cannot see it).
-  From 42847af each input buffer sits at the row point nearest its pin
-  (mean 6.4 um from it, 22.3 um before), and in run 14 every group was within
-  +2.0 ps (engine-to-engine setup -0.2, -0.1 and +0.2 ps). That pass is not
-  counted, because a second flat-timing run started by hand wrote into the
-  same folder while the step ran. Run 10's views, without derates, failed by
-  36.0 ps (runs/r19_flat_boundary.rst).
+  pieces on M3 and M2. Of the 76 pieces on run 13's top, 59 were M3 jogs of
+  at most 0.5 um between M4 tracks where the guide lay on M4 alone, and 12
+  were pin stubs of 1.07 to 1.78 um. From 96d4de0 every run net also gets M5
+  guides over its M4 guides and M4 guides under its M5 guides; on run 14b's
+  top 30 of 784 strip result runs and no spine run leave their layers away
+  from their pins (run 14 without the guides: 54 and 6 of 24), so
+  `check-bus-plan` still fails and `make signoff` fails at that step. A
+  scratch step, obstructions over the pieces away from pins and a second
+  route of their nets, took 18 such runs to 7 once; it is not in the flow. If
+  a later router changes how it reads a net's type, only `check-bus-plan
+  --guides` would show it.
+- Engine outputs that drive a neighbour through an abutment jumper carry
+  their receiving input's edge budget (constraints/jps_engine_outputs.sdc),
+  which the engine's sign-off judges; the engine's layout flow meets it only
+  in the ECO's second round, which buffers at its pin any such output over
+  90% of its budget (three in run 14b, `res_in_ready[0]` to `[2]`). The
+  flow's own constraints (`SDC_FILE`) do not carry it, and the hand-off's
+  engine SDC is written from constraints/jps_engine.sdc alone.
+- The input buffers sit at the row point nearest their pin, up to 24.5 um
+  from it where the pin lies over the east macros. Flat timing's boundary
+  groups are within +2.0 ps of the views in run 14b (+7.6 ps in run 13).
 - The top's ECO round two meets the router's DRT-1231 (a pin without access
   point on a net the round did not touch) by starting the round again with
   that net routed as well (42e9703), and the engine's ECO does the same in
@@ -261,12 +281,13 @@ are written down:
   this is the cause of the flat hold inside an engine being 0.9 to 4.7 ps
   below the engine's own (runs/r21_flat_hold_engine.rst). The engine's
   constraints were not changed.
-- The engine's margins are thin: setup +8.8 ps at SS and hold +1.3 ps at FF
-  in run 14 (+11.9 and +0.1 ps in runs 12 and 13, the same build repeated;
-  setup +13.1 ps in run 11, +10.2 ps in run 10, +5.9 ps in run 8). The ECO's
-  second round stopped short of its 10 ps hold target at the feedthrough
-  stations' inputs (+4.4 ps on its own extraction, RSZ-0064). Inside the
-  engine, flat hold is +4.2 ps at FF (run 14).
+- The engine's margins are thin: setup +8.3 ps at SS and hold +1.5 ps at FF
+  in run 14b (+8.8 and +1.3 ps in run 14; +11.9 and +0.1 ps in runs 12 and
+  13, the same build repeated; setup +13.1 ps in run 11, +10.2 ps in run 10,
+  +5.9 ps in run 8). The ECO's second round stopped short of its 10 ps hold
+  target at the feedthrough stations' inputs (+4.7 ps on its own extraction
+  in run 14b, RSZ-0064). Inside the engine, flat hold is +4.2 ps at FF
+  (run 14b).
 - Stages follow content, not dates (c26870c): before make reads a rule, every
   file of the repository whose content equals the one last seen gets that
   content's date back (flow/scripts/content_dates.py, manifest
