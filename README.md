@@ -168,7 +168,9 @@ the last marked release.
 
 Figures are from run 13 (`make signoff` of e2171df, record
 runs/r25_ring_write_in_reset.rst; the run folders `build/signoff/jps_engine`,
-`jps_cluster` and `build/checks` of that clone) unless a row says otherwise.
+`jps_cluster` and `build/checks` of that clone) unless a row names run 14b
+(the steps of `make signoff` at 9426350, record runs/r26_port_buffers.rst),
+whose layouts are the current ones.
 Release 1.0 rests on run 8's layouts (runs/r14_budgets_and_trunk.rst) and
 release 1.0.1 on run 10's (runs/r16_clean_run_10.rst). Open (see Open items):
 the bus plan's layers fail on the routed top, and the engine's hold and
@@ -177,8 +179,8 @@ engine-to-engine setup group at TT and FF, passes in run 14b (Status).
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 800 MHz | engine setup +11.9 ps, top +114.7 ps |
-| Hold at every corner and mode, 8 ps uncertainty | no negative slack | engine +0.1 ps (FF, the input budget of `bc_in_data[45]`), top +5.5 ps (FF shift) |
+| Core clock at SS, 5% OCV, 40 ps setup uncertainty | 800 MHz | run 14b: engine setup +8.3 ps, top +68.5 ps (run 13: +11.9 and +114.7 ps) |
+| Hold at every corner and mode, 8 ps uncertainty | no negative slack | run 14b: engine +1.5 ps, top +7.1 ps (FF shift); run 13: engine +0.1 ps (FF, the input budget of `bc_in_data[45]`), top +5.5 ps |
 | Clocks: tree, port skew, clock-pin slew | per sign-off | pass at both levels (top clock slew 39.7 ps, limit 60; port skew 30.0 ps; engine 51.1 ps and 26.2 ps) |
 | Slew and capacitance | per sign-off | pass at both levels |
 | Throughput `retire_pct`, 256-step workload | at least 95 | 97.3 |
@@ -191,12 +193,12 @@ engine-to-engine setup group at TT and FF, passes in run 14b (Status).
 | SLVT share | at most 32% of cells | engine 18.4%, top 9.3%, all levels 18.1% (`check-vt-share`) |
 | Static IR drop, each level | engine 0.8%, top 2.2% | engine 0.623% (VDD), 0.627% (VSS); top 1.405%, 1.163% |
 | Static IR drop, sum of levels | at most 3% per rail | VDD 2.03%, VSS 1.79% (`check-ir-sum`) |
-| Power at the workload | (reported) | 341.7 mW in all, 42.6 mW an engine (estimate, SRAMs at 3 mW) |
+| Power at the workload | (reported) | run 14b: 341.3 mW in all, 42.5 mW an engine (run 13: 341.7 and 42.6 mW; estimates, SRAMs at 3 mW) |
 | DRC, LVS | no error beyond a stock block's | pass at both levels |
-| Bus plan against the layout | as planned | stations, latencies and 2,526 jumpers on M5 alone pass; layers fail: 18 of 24 spine and 729 of 784 strip result runs on M4 to M7, the rest with short pieces on M3 and M2 (`check-bus-plan`) |
+| Bus plan against the layout | as planned | stations, latencies and jumpers on M5 alone pass; layers **fail**: run 14b (with the bus guides of 96d4de0) 24 of 24 spine and 754 of 784 strip result runs on M4 to M7, 30 strip runs with short pieces on M3 (run 13: 18 of 24 and 729 of 784) (`check-bus-plan`) |
 | Timing exceptions | each with a reason, no same-clock path | 80 excepted endpoints, none same-clock (`check-exceptions`) |
 | Engine clock pins | within 10 ps | 5.3 ps at SS, 4.9 ps at TT, 4.6 ps at FF, late arrivals (`check-clock-skew`) |
-| Flat timing across both levels | no negative slack, budgets held | every path met: setup +112.9 ps at SS, hold +3.9 ps at FF inside an engine, +5.5 ps from a port (shift), jumpers hold +48.4 ps or more; 257,608 nets with parasitics and none without; 4,345 boundary nets' wire capacitance equal to the two files' sum; every partition budget point held at every placement (tightest `res_out` at FF, 3.8 ps over its 40 ps point) |
+| Flat timing across both levels | no negative slack, budgets held | run 14b: every path met, setup +66.5 ps at SS, hold +4.2 ps at FF inside an engine (`flat-timing` PASS); run 13: every path met: setup +112.9 ps at SS, hold +3.9 ps at FF inside an engine, +5.5 ps from a port (shift), jumpers hold +48.4 ps or more; 257,608 nets with parasitics and none without; 4,345 boundary nets' wire capacitance equal to the two files' sum; every partition budget point held at every placement (tightest `res_out` at FF, 3.8 ps over its 40 ps point) |
 | Views against the netlists | no arc more than 1 ps more optimistic | engine: at most 0.56 ps, 15,352 figures a corner in `func` (`check-views`); cluster: at most 0.50 ps (TT, hold check of `scan_in[34]`), about 5,140 figures a session (`check-views-cluster` in `make handoff` on the release runs of 786ae78; 0.85 ps in run 13's own hand-off, before 3671f2a); release 1.0's engine views up to 26.9 ps optimistic in hold (SS, runs/r23_scratch_run_11.rst) |
 | Boundary groups, views against flat | views at most 5 ps more slack than flat in any boundary group | run 13 **failed** in one group (engine to engine setup +5.9 ps at TT and +7.6 ps at FF, `res_in_data[165]`); run 14b passes, every group within +2.0 ps (engine to engine setup -0.2 / -0.1 / +0.2 ps at SS / TT / FF) |
 | Edges at the engine bus inputs | (reported) | flat, at the engine's own input cells: `bc_in` row 0 251.2 ps at SS and 187.2 ps at FF, rows 1 to 3 130.8 ps at SS; `res_in` 231.4 ps at SS (149 to 160 ps at the pins with the views, where the engine is closed for 320 and 200 ps) |
