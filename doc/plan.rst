@@ -907,7 +907,10 @@ which compares each result with the reference model. The bench's runs are:
        a correct block, with the ``ERROR`` bits read and cleared over the ring
    * - reset_bp
      - core reset under sustained output backpressure, then a new block, from
-       which no old result may leave
+       which no old result may leave; then a core reset inside a dropped
+       record and inside a step record after its first and after its second
+       beat, each followed at once by a block that must run whole with no
+       ``ERROR`` bit set
    * - resets
      - each reset alone and both together, at the minimum length, in
        mid-traffic, from a random start state, with an access in the first

@@ -512,7 +512,7 @@ module jps_cluster_tb;
   endtask
 
   // Core reset while results are backed up, then a new block offered in
-  // the first cycle after the reset
+  // the first cycle after the reset; then core resets inside records
   task automatic test_reset_bp();
     int valid_cycles;
 
@@ -540,6 +540,41 @@ module jps_cluster_tb;
     restart_after_core_reset("short_alt");
     wait_results();
     check_idle(8'h00);
+
+    // The core reset clears the decoder, so the first beat after it starts
+    // a record (Interface, Resets). The reset cuts a record at each place
+    // where the decoder is inside one, and the block offered in the first
+    // cycle after it must run whole and set no ERROR bit.
+    for (int cut = 0; cut < 3; cut++) begin
+      cut_record(cut);
+      restart_after_core_reset("short_alt");
+      wait_results();
+      check_idle(8'h00);
+    end
+  endtask
+
+  // Leaves the decoder inside a record: cut 0 after the first beat of a
+  // record of unknown kind, which is dropped up to its last beat; cuts 1
+  // and 2 after the first and the second beat of a step record of an open
+  // one-step block. ERROR and STATUS show that the decoder took the beats.
+  task automatic cut_record(input int cut);
+    logic [7:0] value;
+
+    if (cut == 0) begin
+      source.send_beat(128'h0, 1'b0);
+    end else begin
+      source.send_beat({60'd0, 32'h5A3C_E10F, 16'h0C0C, 12'd1, 8'h01}, 1'b1);
+      source.send_beat(128'h3, 1'b0);
+      if (cut == 2) begin
+        source.send_beat(128'h0, 1'b0);
+      end
+    end
+    repeat (16) @(posedge ring_clk);
+    ring.expect_register(ADDRESS_ERROR, cut == 0 ? 8'h04 : 8'h00);
+    ring.read_register(ADDRESS_STATUS, value);
+    if (value[0] !== (cut != 0)) begin
+      report($sformatf("STATUS reads %02h before the reset of cut %0d", value, cut));
+    end
   endtask
 
   // Write to a core register with a reset started a given time after the

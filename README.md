@@ -312,7 +312,9 @@ paths and power through them are estimates, as are the power figures, which use
   `rst_n` falls can still be answered 2 and dropped (interface, Register
   ring); no test aims at that window. A mutant that
   keeps an engine's block running after its last issue (`block_issued` stuck
-  at 0) changes nothing at the ports.
+  at 0) changes nothing at the ports. Nor does a lost reset of the record
+  decoder's `step_final_beat`: it is read only while `in_step` is 1, and
+  `in_step` is set only together with a clear of `step_final_beat`.
 
 ## Hand-off views
 
