@@ -103,4 +103,5 @@ run 14b, engine           9426350   sign-off (PASS)    +8.3    0.0    +1.5   0  
 run 14b, top              9426350   sign-off (record)  +68.5   0.0    +7.1   0         0      222.5 x 445.0 um  r26_port_buffers.rst
 run 14b, flat             9426350   flat timing        +66.5   0.0    +4.2   n/a       n/a    n/a               r26_port_buffers.rst
 run 14b, top --record     9426350   sign-off (PASS)    +68.5   0.0    +7.1   0         0      222.5 x 445.0 um  r26_port_buffers.rst
+bench, reset in a record  2b108da   RTL simulation     n/a     n/a    n/a    n/a       n/a    n/a               r27_reset_in_record.rst
 ========================  ========  =================  ======  =====  =====  ========  =====  ================  ==========================

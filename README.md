@@ -184,7 +184,7 @@ engine-to-engine setup group at TT and FF, passes in run 14b (Status).
 | Clocks: tree, port skew, clock-pin slew | per sign-off | pass at both levels (top clock slew 39.7 ps, limit 60; port skew 30.0 ps; engine 51.1 ps and 26.2 ps) |
 | Slew and capacitance | per sign-off | pass at both levels |
 | Throughput `retire_pct`, 256-step workload | at least 95 | 97.3 |
-| Bench, coverage, mutants | all pass | pass (top: lines 99.6%, branches 98.7%, mutants 100%) |
+| Bench, coverage, mutants | all pass | pass (top, CI at 2b108da: lines 99.6%, branches 98.7%, mutants 100%; runs/r27_reset_in_record.rst) |
 | Gate-level simulation, equivalence, RTL | all pass | pass at both levels |
 | Cells | about 206,000 | 209,135 logic cells (8 x 25,635 + 4,055) |
 | Outlines | engine 10,701.1 um2, top 99,018.8 um2 | 10,701.0 um2 and 99,018.7 um2 |
